@@ -1,0 +1,150 @@
+==========================
+Bittern-BVH Design Review
+==========================
+
+1. Scope
+========
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across the slice
+boundary and the corners, the clock and power plans, and the design's own
+hazards. A second reading of the plan and the requirements added R11 to R14.
+Each finding below was shown by a failing case, and the plan was changed
+before the RTL was written. The last column names the test or run that covers
+the finding, by bench and run name (``bench:run``).
+
+2. Findings
+===========
+
+The table lists every finding with its severity and fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 32 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Every node written to and read back from the single-port node SRAM
+       takes two cycles, so merge and emit need 4,094 cycles and the batch
+       7,538, over 6,200.
+     - high
+     - A register queue feeds the link directly. The SRAM holds nodes only
+       under back-pressure, and the emitter stalls while it drains.
+     - ``bvh_builder_tb:workload`` (batch figure);
+       ``bvh_builder_tb:backpressure`` (``node_ready`` low for over 76 nodes,
+       then released, order checked)
+   * - R2
+     - With one close per cycle, balanced keys close 2,047 nodes on 1,024
+       right-hand leaves, so the phase takes about 3,071 cycles and the batch
+       6,515.
+     - high
+     - Several closes per cycle, a record pushed in the cycle of its last
+       closes. R11 raised the count from two to three.
+     - ``bvh_builder_tb:workload``; ``bvh_builder_tb:emitter``
+   * - R3
+     - A two-stage merge waits for the winner's next head to be compared, so
+       one record leaves every two cycles (4,096 cycles for 2,048).
+     - medium
+     - One-cycle pick loop with the pairwise order of the four heads in flops,
+       and a prefetch queue per run covering the slice round trip.
+     - ``bvh_builder_tb:merge`` (one run wins 512 records in a row)
+   * - R4
+     - Without a leaf flag, a batch of three with leaf ID 0 gives the root two
+       children with reference 0.
+     - medium
+     - Bit 31 of a reference marks a leaf, IDs are 31 bits, internal
+       references are node indices.
+     - ``bvh_builder_tb:sizes`` (IDs 0 and 0x7FFF_FFFF)
+   * - R5
+     - A batch of one primitive gives n minus 1 = 0 nodes, so no node carries
+       ``node_last`` and the batch never ends.
+     - high
+     - One node with the leaf and an empty child, carrying ``node_first`` and
+       ``node_last``.
+     - ``bvh_builder_tb:sizes`` (counts 1, 2, 3, 64, 65 and 2,048)
+   * - R6
+     - After a test write a core reset alone leaves the TCK side's request
+       up and the core's down, so the write replays or polling stays busy.
+       A fabric reset mid-batch after an odd number of writes injects a false
+       update.
+     - high
+     - Each reset is synchronized into the other domains, four-phase
+       handshakes clear on both sides when either side is in reset, and ports
+       refuse while the far side is in reset.
+     - ``bvh_builder_tb:resets`` (each reset alone, in every cycle of a
+       crossing, and an access in the first cycle after it)
+   * - R7
+     - A core reset after beat 1,000 makes beat 1,001 a header with a count
+       taken from ID bits, so framing is lost and counts over 2,048 overwrite
+       storage.
+     - high
+     - ``prim_first`` flags the header, ingest discards beats until one, and
+       counts outside 1 to 2,048 are rejected. ``node_first`` lets the L2 port
+       drop a cut batch.
+     - ``bvh_builder_tb:framing`` (reset mid-batch, counts 0 and 2,049)
+   * - R8
+     - Back-to-back batches never leave the builder idle, and with
+       ``node_ready`` low the batch never ends, so a test access could wait
+       forever.
+     - medium
+     - A pending test request holds off the next header, SRAMs keep their
+       contents through a core reset, and request fields are captured when
+       they cross.
+     - ``bvh_builder_tb:testport`` (read pending during back-to-back batches,
+       node SRAM read after a core reset)
+   * - R9
+     - A 105 um slice is 54.5% utilized at netlist area and 58 to 63% after
+       the usual growth to routing.
+     - medium
+     - Both outlines are sized from the routed cell area and fixed at RTL
+       freeze.
+     - floorplan check of both routed layouts (first full pass)
+   * - R10
+     - If the slices start sorting apart, the slice with the most stalls can
+       finish before the true critical slice, and the conflict-free batch time
+       is under-reported.
+     - low
+     - The slices start sorting in one cycle, the workload batch is a full
+       2,048, and the figure subtracts the largest stall count.
+     - ``bvh_builder_tb:workload``; ``bvh_builder_tb:conflict`` (each slice's
+       count against the model)
+   * - R11
+     - 256 groups of eight keys, each split lower than the last, close seven
+       nodes at every group boundary. At two closes per cycle, merge and emit
+       take 2,902 cycles and the batch 6,346 with no scatter conflict.
+     - high
+     - Up to three closes per cycle (three chained unions), and a 12-entry
+       register queue that holds the 11 nodes a full stack's burst can leave
+       waiting. The model gives 2,596 emit cycles for this pattern.
+     - ``bvh_builder_tb:emitter`` (the 2,048 pattern, figure
+       ``emitter_pattern_cycles``)
+   * - R12
+     - The empty child was coded all ones, which is also the leaf reference of
+       primitive ID 0x7FFF_FFFF, so that primitive would vanish from the tree.
+     - high
+     - The empty child is coded 0x7FFF_FFFF, with bit 31 clear. Node indices
+       end at 2,046, so it is never a valid reference.
+     - ``bvh_builder_tb:sizes`` (ID 0x7FFF_FFFF in every batch size)
+   * - R13
+     - A test read waits during a batch, then a core reset of about 200 ns
+       clears the handshake. Polls are at least 1.36 us apart, so the reset
+       can fall between two of them, and the next poll reports okay with the
+       previous word.
+     - medium
+     - A request cancelled by a core reset leaves the reset code in the TCK
+       domain until the next read or write request.
+     - ``bvh_builder_tb:resets`` (a short core reset between two polls)
+   * - R14
+     - A full stack and equal keys were undefined. Folding the whole stack and
+       joining the newest two give different trees, and equal keys could
+       join either way.
+     - medium
+     - A full stack joins its newest entry with the current record, which
+       keeps the current split level. Equal keys take level -1 and join from
+       the right, with a strict comparison.
+     - ``bvh_builder_tb:emitter`` (keys 4, 4, 4 and 4, 4, 5, and a batch that
+       fills the stack)
