@@ -134,10 +134,14 @@ Total                           6,154    0.7% under the limit
 ==============================  =======  ===========================================
 
 The emitter takes one cycle for each record, and one more for every three
-closes beyond the first three that the record causes. Over 2,048 records and
-2,047 closes this is largest when every sixteenth record closes a full
-stack: 2,048 + 128 x 5 = 2,688 cycles, plus 22 cycles of merge, bounds-store
-and node-output latency. A random batch takes about 2,200 emit cycles.
+closes beyond the first three that the record causes. A record that closes c
+nodes thus costs at most 5/16 of a cycle per close beyond its first cycle
+(c = 16), so 2,048 records and 2,047 closes take at most
+2,048 + 2,047 x 5/16 = 2,688 cycles, plus 22 cycles of merge, bounds-store
+and node-output latency. This bound is not reached, because a close of a full
+stack empties it and each such close needs a higher split level than the
+last. The worst pattern found by search takes 2,642 emit cycles, and a random
+batch about 2,200.
 
 3. Key Generation
 =================
@@ -258,7 +262,8 @@ one bucket, the first record takes the lower address.
 The two records of a pair conflict when their destination addresses have the
 same bit 0, so both fall in one bank. A conflicting pair is written over two
 cycles and costs one stall cycle. A pair of one record (the last of an odd
-count) never conflicts. The slice counts its stall cycles from the start of
+count) never conflicts, and neither does a pair in one bucket, whose
+destinations are consecutive. The slice counts its stall cycles from the start of
 the first pass to the end of the last, and holds the count until the next
 sort starts (``sts_stalls``, readable as ``STALLS0`` to ``STALLS3``).
 
