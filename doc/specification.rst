@@ -529,9 +529,12 @@ of one side neither replays nor loses a transfer silently.
   reset code.
 * An AHB-Lite access in flight when the core enters reset ends with an ERROR
   response. A write so answered may or may not have taken effect.
-* A test request that a core reset cancels is not served. Polls then return
-  the reset code until the next read or write request is given, so a short
-  reset between two polls is never reported as okay.
+* A test request pending when a core reset arrives is cancelled. A write so
+  cancelled may or may not have taken effect, because the core can have
+  written the word just before the reset. Polls then return the reset code
+  until the next read or write request is given, so a short reset between two
+  polls is never reported as okay. A read or write given while the core is in
+  reset is refused in the same way.
 * A fabric reset drops an access in flight. The core completes or drops it
   without effect on later accesses.
 * A TCK reset cancels a pending request. The core completes or drops it, and
