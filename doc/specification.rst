@@ -549,3 +549,460 @@ enable on ``scan_en``. The slice has eight scan chains. Top chains 0 to 7
 each run through the top's core registers and then through chain i of slices
 0 to 3. Chain 8 holds the fabric domain and chain 9 the TCK domain. Each
 slice chain ends on a lockup latch.
+
+9. Timing Budgets
+=================
+
+9.1 Core cycle
+--------------
+
+Every budget in this section is taken from one ``core_clk`` cycle at the slow
+corner (SS, 0.63 V, 100 C), as the sign-off timing sees it. The setup
+uncertainty is taken off the period first, then the launching register's
+clock-to-output and the capturing register's setup. What remains is the share
+for logic and wire. Cells and nets carry a late derate of 5%, so the share
+holds 5% less library delay than its face value. The register figures are
+those of the LVT scan flop ``SDFHx1_ASAP7_75t_L``, which every functional
+register becomes at scan insertion, read from the kit's SS Liberty at a 40 ps
+slew on clock and data and a 2.9 fF load.
+
+The core cycle divides as shown below.
+
+===============================  ========  ==================================================
+Item                             ps        Basis
+===============================  ========  ==================================================
+Period                           1,176     850 MHz
+Setup uncertainty                35        the specification's limit
+Clock to output                  81        77.5 ps in the Liberty, with the 5% late derate
+Setup                            25        worst data arc in the Liberty
+Logic and wire, derated          1,035     1,176 - 35 - 81 - 25
+Logic and wire, library delay    986       1,035 / 1.05
+===============================  ========  ==================================================
+
+At this corner a two-input LVT gate (``NAND2x1``, ``NOR2x1``) takes 21 to
+35 ps at a 40 ps input slew and 2.9 fF, so the share holds about 30 gate levels
+before wire delay. Local clock skew and the derate on the clock branches below
+their common point also come out of this share. They are known only once the
+tree is built, and the routed figures replace this estimate at RTL freeze.
+
+9.2 Slice ports
+---------------
+
+Every slice input and output is registered next to its pin, and the top
+registers the other end of every slice connection as well. The slice's
+constraints give each port 764 ps outside the slice (65% of the period),
+counted from the mean clock arrival at the slice's registers. A slice
+connection is thus one register-to-register path in flat timing, made of a
+short stub inside the slice, a wire across the top and a register in the top.
+Nothing but wire and repeaters sits on the top's part, so almost the whole
+cycle goes to the longest wires of the design. These are the runs from
+slices 2 and 3 to the merge south of the keep-out, about 240 um long in the
+first floorplan (Manhattan length, Section 10), and the runs of slices 0 and
+1, which detour around the keep-out.
+
+The shares of a slice connection are derived from Section 9.1 as follows.
+
+==============  ===============  =====================  ==========================================
+Direction       Inside (ps)      Top's wire (ps)        Derivation
+==============  ===============  =====================  ==========================================
+Slice input     352              683                    inside 1,176 - 35 - 764 - 25, wire from the
+                                                        top's register 764 - 81
+Slice output    296              739                    inside 1,176 - 35 - 764 - 81, wire to the
+                                                        top's register 764 - 25
+==============  ===============  =====================  ==========================================
+
+The inside share of an input covers the pin buffer and the wire to the
+register beside the pin, and that of an output the wire from the register to
+the pin. In shift mode the slice inputs keep 65% of the 5,000 ps period outside
+(3,250 ps). The outputs get 25% (1,250 ps), because ``scan_out`` leaves lockup
+latches that open on the falling edge, so only the second half of the period
+is left for the slice's own side and the next slice.
+
+9.3 Top ports
+-------------
+
+The top's port budgets are the specification's limits, each counted from the
+mean clock arrival at the port registers of its clock. The inside share of an
+input runs from the pin to the setup of the first register, and that of an
+output from the launching register to the pin. The minimum input and output
+delay is 0 at every port, and every port is timed with a ``BUFx4`` driver and
+a 5 fF load.
+
+The functional budgets and the shares they leave inside are listed below.
+
+======================  ========  =======  ==========  ============  =============
+Ports                   Clock     Period   Outside     Inside, in    Inside, out
+======================  ========  =======  ==========  ============  =============
+``prim_*``              core      1,176    470         646           590
+``node_*``              core      1,176    590         526           470
+``ahb_*``               fabric    2,500    1,250       1,190         1,134
+``tp_tms``, ``tp_tdi``  TCK       40,000   18,000      21,940
+``tp_tdo``              TCK       40,000   18,000                    1,884
+``core_rst_n``          core      1,176    470         646
+``fab_rst_n``           fabric    2,500    470         1,970
+``tck_rst_n``           TCK       40,000   470         39,470
+======================  ========  =======  ==========  ============  =============
+
+All figures are in ps. ``tp_tdo`` changes on the falling edge of ``tck``,
+20,000 ps after the edge that its budget counts from, which leaves
+40,000 - 35 - 18,000 - 20,000 - 81 = 1,884 ps inside. Scan inputs and outputs
+take the clock of their chain (chains 0 to 7 ``core_clk``, chain 8
+``fab_clk``, chain 9 ``tck``) and 470 ps outside in functional mode. Their
+setup is judged in shift mode only, where inputs get 3,250 ps outside and
+outputs 1,250 ps, as at the slice.
+
+The node link has the smallest inside shares. ``node_valid``, ``node_first``,
+``node_last`` and ``node_data`` leave the output registers of the node output
+logic beside the east pins, and ``node_ready`` goes straight to their load
+enable.
+
+9.4 Bounds-store read
+---------------------
+
+The emitter reads a record's bounds and ID from one of the eight
+``fakeram_256x128`` banks. The bank select is registered one-hot with the
+address, the eight read ports meet in an AND-OR mux beside the array (one AND
+level and an eight-input OR for each of the 128 bits), and the capture
+register follows the mux. The SRAM clock pins hang on the register tree
+(Section 11.4), so the banks are clocked with the registers around them.
+
+The read cycle divides as shown below.
+
+===============================  ========  ==================================================
+Item                             ps        Basis
+===============================  ========  ==================================================
+Period less uncertainty          1,141     Section 9.1
+SRAM clock to output             240       218 ps in the typical view, with the 10% derate
+Capture register setup           25        Section 9.1
+Mux and wires from the banks     876       1,141 - 240 - 25
+===============================  ========  ==================================================
+
+On the address side the register's output has 1,141 - 81 - 50 = 1,010 ps to
+reach every bank, the view's setup being 50 ps. The view also asks 50 ps of
+hold at every input, so each SRAM input path needs at least 58 ps of delay at
+the fast corner with the hold uncertainty. The SRAM view is typical only, so
+every figure in this table is an estimate.
+
+9.5 Known loops
+---------------
+
+The loops below close in one cycle by design and sit nearest the period
+without SLVT. Each has the full logic share of Section 9.1 unless the table
+splits it.
+
+=====================  =====================================================  ===========
+Loop                   What one cycle holds                                   Budget (ps)
+=====================  =====================================================  ===========
+Key walk stage         a lookup on the one-hot orientation state, and a       1,035
+                       12-way select of the second lookups, which are
+                       computed for every intermediate state in parallel
+Scatter offset update  an AND-OR read of the offset array by the one-hot      1,035
+                       digits, a carry-select increment by one or two, and
+                       the write back (digits decoded and the same-bucket
+                       compare made a stage earlier)
+Merge pick             a compare of the new head with the other three, whose  1,035
+                       pairwise order is kept in flops, and the pick
+Emitter close          three chained 16-bit min and max unions                630
+Emitter stack          the stack read, the compare of 5-bit split levels      405
+                       computed a stage ahead, and the write back
+=====================  =====================================================  ===========
+
+The two emitter rows share one cycle. The union figure of about 630 ps at SS on
+LVT is the plan's estimate, three times the 210 ps of one union, and is
+replaced by the placed figure at RTL freeze.
+
+9.6 Crossings
+-------------
+
+Every path between two clocks ends on a ``sync_bit`` first stage, or on data
+that a synchronized request or acknowledge qualifies. Each is bounded by a
+maximum delay without clock latency, so that a first stage settles within one
+cycle of the faster clock and held data is stable before the synchronized
+level that qualifies it arrives. Hold has no meaning across asynchronous
+clocks and is not checked there.
+
+The bounds are listed below.
+
+=======================  ==================  ==================
+Between                  Functional (ps)     Shift (ps)
+=======================  ==================  ==================
+core_clk and fab_clk     1,176               5,000
+core_clk and tck         1,176               5,000
+fab_clk and tck          2,500               5,000
+=======================  ==================  ==================
+
+Each bound applies in both directions and is the period of the faster of the
+two clocks in that mode.
+
+10. Floorplan
+=============
+
+10.1 Sizing
+-----------
+
+Both outlines are sized by the floorplan scripts from the synthesized netlist.
+The core area is the placed area (standard cells, SRAMs and slices) over the
+utilization of 54%. Until the routed area is measured, the standard-cell area
+is the synthesized area plus 20%, the middle of the 16 to 24% that scan, the
+clock tree, hold buffers and repair add on this kit. The SRAM and slice areas
+are their outlines.
+
+The SRAM outlines are those of the kit's LEFs, listed below.
+
+===================  ===============  ===========  =======================  ===========
+Macro                Size (um)        Area (um²)   Instances                Total (um²)
+===================  ===============  ===========  =======================  ===========
+fakeram_256x64       16.72 x 42.0     702.2        4 in each slice          2,809
+fakeram_256x128      16.72 x 84.0     1,404.5      8 in the top             11,236
+fakeram7_64x256      33.25 x 46.8     1,556.1      1 in the top             1,556
+===================  ===============  ===========  =======================  ===========
+
+10.2 Slice outline
+------------------
+
+The slice is square. Its core side is the square root of the core area,
+rounded up to the 0.27 um row, and the die adds four rows (1.08 um) on each
+side for the pins and the ends of the grid.
+
+The plan's estimate and the first synthesized netlist give the outlines below.
+
+================================  =============  ===================
+Item                              Plan           First synthesis
+================================  =============  ===================
+Standard cells                    22,000         22,787
+Routed cell area (um²)            4,000          3,576 (2,980 + 20%)
+SRAM area (um²)                   2,809          2,809
+Core area (um²)                   12,609         11,823
+Core side (um)                    112.32         108.81
+Die side (um)                     114.48         110.97
+================================  =============  ===================
+
+The four SRAMs stand in a row along the north edge of the core, flush with
+it. From the west they are SRAM 0 to 3 (Section 4.2) in orientations MY, R0,
+MY and R0, so the pin edges of SRAMs 0 and 1 face each other across a pin
+channel, and those of SRAMs 2 and 3 across another. Each buffer's two banks
+thus share one channel. A pin channel takes 40% of the width that the SRAMs
+leave free, and the middle gap takes the rest, which for the first synthesis
+gives channels of 16.74 um and a middle gap of 8.45 um.
+
+All 426 signal pins are on the south edge, on M5. No region is fenced. The
+pins on the south edge and the SRAMs on the north edge set the direction of
+the data flow, from the key pipeline near the pins to the scatter and offset
+logic under the SRAMs. Signals route on M2 to M5, and placement aims at a
+density of 0.60.
+
+10.3 Top outline
+----------------
+
+The top's die is 1.2 times as wide as it is high, and its core lies 2.16 um
+inside every edge of the die. With core area A and margin m, the die height H
+solves (1.2 H - 2 m) (H - 2 m) = A. The core width is then rounded to
+0.432 um and the core height to 2.16 um.
+
+The first estimate is built up below.
+
+============================================  ====================
+Item                                          Estimate
+============================================  ====================
+Four slices at 110.97 um                      49,257 um²
+Eight bounds-store SRAMs and the node SRAM    12,792 um²
+Top cells (16,000 at 0.131 um², + 20%)        2,511 um²
+Placed area                                   64,560 um²
+Core area at 54%                              119,555 um²
+Core                                          379.30 by 315.36 um
+Die                                           383.62 by 319.68 um
+============================================  ====================
+
+The top cells are counted at the slice's synthesized average of 0.131 um² a
+cell. The slices take 76% of the placed area, so the outline follows the
+slice's size most of all. The plan's first estimate of 385 by 321 um assumed a
+112 um slice. Both outlines are fixed at RTL freeze from the routed areas, and
+the top's routed cell area is then given to its script in place of the 20%
+growth.
+
+10.4 Slices and keep-out
+------------------------
+
+The monitor keep-out is a 30 by 30 um square centred at 40% of the die's
+width and 55% of its height, at (153.45, 175.82) um for the first estimate. It
+is a hard placement blockage with routing obstructions on M1 to M4, and the
+rows under it are cut, so no cell, tap or rail is placed there. No slice or
+SRAM may overlap it.
+
+A 2 by 2 group of slices cannot clear the keep-out. The group is 231.94 um on
+a side (two slices and a 10 um channel), while the core offers 136.29 um west
+of the keep-out, 213.01 um east, 158.66 um south and 126.70 um north. To clear
+the square the group must lie wholly on one of its four sides, and no side
+offers 231.94 um. Nor can the 30 um square fit in the group's 10 um middle
+channels.
+
+The slices therefore form an L. Slices 0, 1 and 2 stand in a row along the
+north edge of the core, flush with its east edge, and slice 3 stands under
+slice 2. The positions for the first estimate are given below.
+
+=======  ====================  =======================================
+Slice    Origin (um)           Placement
+=======  ====================  =======================================
+0        (27.648, 206.550)     north row, west
+1        (149.040, 206.550)    north row, middle
+2        (270.432, 206.550)    north row, flush east
+3        (270.432, 85.320)     under slice 2, flush east
+=======  ====================  =======================================
+
+The channels between slices 0 and 1, 1 and 2, and 2 and 3 are 10 um, the
+specification allowing 12 um. Rounding the origins to the placement grid
+widens a channel by less than 0.432 um, and the script stops if a channel is
+outside 0 to 12 um. The north row clears the keep-out by 15.73 um and slice 3
+by 101.99 um. The runs of slices 0 and 1 detour around the keep-out on M1 to
+M4 or pass over it on M5 to M7. All slices are placed in orientation R0 with
+their pins facing south.
+
+10.5 Macros and pins
+--------------------
+
+The bounds store is a 4 by 2 array in the south-west corner of the core. Bank
+b stands in column b / 2 (rounded down) and row b mod 2, with 10 um between
+the columns for the pins and 2.16 um between the rows. Every bank is in
+orientation MY, so its pin edge faces east toward the emitter. The array spans
+x 2.16 to 99.23 um and y 2.16 to 172.56 um. The node SRAM stands in the
+south-east corner, flush with the east and south edges of the core, in
+orientation R0, so its pins face west toward the node output logic, which
+sits between it and slice 3. The top logic fills the rest of the south-west L,
+with the merge and emitter south of the keep-out.
+
+Every macro is placed exactly at its origin. In x, origins lie on a 0.432 um
+grid, a common multiple of the site width (0.054 um) and the M5 pitch
+(0.048 um), so that the slices' M5 pins stay on their tracks. In y, SRAM
+origins lie on a 2.16 um grid, a common multiple of the M4 pitch and the row
+height, and slice origins on the 0.27 um row. Macros carry a 2 um placement
+halo and a 1.08 um row halo.
+
+The top's pins are placed by interface as below.
+
+==================  =====  ========  ==========  ==========================================  =====
+Groups              Edge   Layers    Pitch (um)  Centred on                                  Pins
+==================  =====  ========  ==========  ==========================================  =====
+``prim_``           west   M4, M6    0.192       the middle of the west edge                 131
+``node_``           east   M4, M6    0.192       the band between the node SRAM and slice 3  260
+all others          south  M5        0.96        the middle of the south edge                112
+==================  =====  ========  ==========  ==========================================  =====
+
+On the west and east edges the pins alternate between M4 and M6. On the south
+edge the groups follow from west to east in the order ``scan_``, clocks and
+resets, ``ahb_`` and ``tp_``. Signals route on M2 to M7 and the clock from M4
+up, and placement aims at a density of 0.55.
+
+11. Power and Clock Structure
+=============================
+
+11.1 Slice grid
+---------------
+
+The slice's grid uses M1, M2 and M5 only, and its M5 straps are the slice's
+supply pins, which the top joins from M6.
+
+The slice's grid is listed below.
+
+=======  ==================  ===========  =============  ===========  ===========================
+Layer    Shape               Width (um)   Spacing (um)   Pitch (um)   Vias
+=======  ==================  ===========  =============  ===========  ===========================
+M1       rails on the rows   0.018                       0.54         to M2
+M2       rails on the rows   0.018                       0.54         to M5
+M5       straps, pins        0.120        0.072          5.4          to the SRAMs' M4 bars
+=======  ==================  ===========  =============  ===========  ===========================
+
+The SRAMs' supply pins are M4 bars across the whole macro. The slice's M5
+straps run over the SRAMs and meet every bar, so the SRAM grid adds only the
+M4 to M5 vias, with a 1.0 um halo.
+
+11.2 Top grid
+-------------
+
+The top's grid rises from the rails to the M9 pins, over which the top is
+fed. M8 and M9 carry power only.
+
+The top's grid is listed below.
+
+=======  ==================  ===========  =============  ===========  ===========================
+Layer    Shape               Width (um)   Spacing (um)   Pitch (um)   Vias
+=======  ==================  ===========  =============  ===========  ===========================
+M1       rails on the rows   0.018                       0.54         to M2
+M2       rails on the rows   0.018                       0.54         to M5
+M5       straps              0.120        0.072          5.4          to M6
+M6       straps              0.288        0.096          5.4          to M7, to the slices' M5
+M7       straps              0.544        0.128          10.8         to M8
+M8       straps              1.6          0.4            21.6         to M9
+M9       straps, pins        1.6          0.4            21.6
+=======  ==================  ===========  =============  ===========  ===========================
+
+The vias from M6 to M7, M7 to M8 and M8 to M9 get their own cut pitches
+(0.34 by 0.08, 0.078 and 0.114 um), because the default via arrays above M6
+break the cut spacing of the kit's rules. Each slice is joined by vias from
+the top's M6 straps, which cross it, down to its M5 straps, with a 1.08 um
+halo. Each SRAM of the top gets M5 straps at a 2.7 um pitch over it, with vias
+down to its M4 bars and up to M6. The kit gives M8 and M9 no resistance, so
+the flow sets them to the values of the extraction rules before its own drop
+analysis.
+
+11.3 IR drop
+------------
+
+The static drop limit of 3% per rail covers the path from the top's M9 pins to
+every cell in a slice, and the drops of the two levels add on that path. The
+limit is therefore split as 1% in the slice, measured from its M5 pins, and 2%
+in the top, measured from its M9 pins. Each SRAM is counted at the
+specification's figure.
+
+The SRAM powers for IR are listed below.
+
+===================  =============  ===========  ===========
+Macro                Power (mW)     Instances    Total (mW)
+===================  =============  ===========  ===========
+fakeram_256x64       1.5            16           24.0
+fakeram_256x128      2.5            8            20.0
+fakeram7_64x256      3.0            1            3.0
+===================  =============  ===========  ===========
+
+A slice thus carries 6.0 mW of SRAM power, and the top with its slices
+47.0 mW. The standard cells are counted with the activity of the top
+testbench's sustained workload.
+
+11.4 Clock structure
+--------------------
+
+``core_clk`` enters at the south edge. The top's tree drives its own registers
+and clock gates, the SRAM clock pins and the clock pins of the four slices.
+Each slice clock pin is driven earlier than the top's registers by the
+slice's own insertion delay, so the registers of the slice and of the top
+meet within 30 ps of each other in flat timing. This skew matters most at the
+slice connections of Section 9.2, whose budgets count from the mean clock
+arrival at the registers on both sides. The top is balanced to the routed
+slice's views, because the slice's latency before routing differs from the
+routed one.
+
+The tree builder puts SRAMs and hardened blocks on one tree of their own,
+which would clock the SRAMs far from their registers. At both levels the
+SRAMs' clock pins are therefore disconnected before the tree is built and
+joined to the register tree afterwards, so that each SRAM is clocked with the
+registers that feed it and capture its output. ``fab_clk`` and ``tck`` enter
+at the south edge and get small trees of their own near the register file and
+the test port. Clock wires are estimated on M5. Clock gates are integrated
+clock gates behind the ``clock_gate`` wrapper, with their test enable on
+``scan_en``.
+
+The flow currently ends at placement at both levels, so no tree has been
+built yet. The slice's insertion delay and the skew are measured on the routed
+trees and replace these figures at RTL freeze.
+
+11.5 Scan clocks
+----------------
+
+In shift mode all three clocks run at 5.0 ns (200 MHz) and ``scan_en`` is
+held high, which opens every clock gate through its test enable, so every
+register shifts. The chains are those of Section 8.4, and each runs on one
+clock (chains 0 to 7 on ``core_clk``, chain 8 on ``fab_clk`` and chain 9 on
+``tck``), so no chain crosses between clocks.
+
+Each slice chain ends on a lockup latch that opens on the falling edge. The
+latch holds the chain's last bit for half a cycle, so the next slice or the
+top's ``scan_out`` can take it with a clock that arrives late.
