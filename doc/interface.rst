@@ -94,7 +94,7 @@ Transfer                                                Response
 to ID, any time                                         OKAY, no wait state
 to a core register, core running                        OKAY after wait states
 to a core register while the core is in reset           ERROR
-to a core register when the core enters reset during it ERROR
+to a core register as the core enters reset            ERROR
 to an offset above 0x2C                                 ERROR
 with ``ahb_hsize`` other than 2 or an unaligned address ERROR
 IDLE or BUSY transfer                                   OKAY, no wait state

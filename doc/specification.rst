@@ -353,8 +353,8 @@ After a header is accepted the top computes the three scale factors, loads the
 slices (``cfg_load``) and then accepts the primitives at one per cycle. Each
 primitive beat is written whole to the bounds store at its index: bank
 ``index[10:8]``, row ``index[7:0]``. Primitives are dealt in chunks of 64,
-round robin, so index i goes to slice ``i[7:6]``, and each slice holds at most
-512. The deal bus carries ``in_bounds`` and ``in_index`` to all four slices
+round robin, so index i goes to slice ``i[7:6]``, and each slice holds at
+most 512. The deal bus carries ``in_bounds`` and ``in_index`` to all four slices
 with one ``in_valid`` each. After the last primitive and the key pipeline's
 drain the top gives ``cfg_sort`` to all four slices in one cycle, so they
 start their passes together.
@@ -411,8 +411,8 @@ Closed nodes enter a 12-entry register queue, up to three per cycle, and the
 queue's head drives the link. A burst of 16 closes takes 6 cycles, in which the
 link takes at most 6 nodes, so with ``node_ready`` high at most 11 nodes wait
 and the queue never fills. When it cannot take a cycle's nodes because the
-link is held off, further nodes go to the ``fakeram7_64x256``, which holds up to
-64. While the SRAM holds nodes every new node goes through it, the emitter
+link is held off, further nodes go to the ``fakeram7_64x256``, which holds up
+to 64. While the SRAM holds nodes every new node goes through it, the emitter
 closes at most one node per cycle, and it stalls in each cycle in which the
 SRAM is read, so the node order is kept. When both are full the emitter stops.
 
