@@ -4,6 +4,7 @@
 module slice_memory_access (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        pin_rst_n,
     input  logic        scan_en,
 
     input  logic        mem_req,
@@ -30,7 +31,7 @@ module slice_memory_access (
     logic request;
 
     always_ff @(posedge clk) begin
-        if (!rst_n)
+        if (!pin_rst_n)
             request <= 1'b0;
         else
             request <= mem_req;

@@ -67,8 +67,11 @@ module sort_slice #(
         rst_n <= core_rst_n;
     end
 
+    // The pin registers take the reset straight from the pin, so a request in
+    // the first cycle after reset is kept while the rest of the slice leaves
+    // reset one cycle later.
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
+        if (!core_rst_n) begin
             cfg_load_q  <= 1'b0;
             cfg_sort_q  <= 1'b0;
             in_valid_q  <= 1'b0;
@@ -235,6 +238,7 @@ module sort_slice #(
     slice_memory_access u_memory_access (
         .clk              (clk),
         .rst_n            (rst_n),
+        .pin_rst_n        (core_rst_n),
         .scan_en          (scan_en),
         .mem_req          (mem_req),
         .mem_we           (mem_we),
