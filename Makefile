@@ -1,0 +1,95 @@
+# ---------------------------------------------------------------------------
+# Makefile : Bittern-BVH build, from platform to placement
+# ---------------------------------------------------------------------------
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+PYTHON    ?= python3
+
+# yosys-abc hangs where TERM is dumb and TMPDIR long.
+export TMPDIR = /tmp
+export TERM   = xterm
+
+# ---------------------------------------------------------------------------
+# Platform
+# ---------------------------------------------------------------------------
+PLATFORM_COPY = build/platform/asap7
+
+# DFFHQx4 and DFFLQx4 drive Q and have no scan twin. The platform's config.mk
+# overwrites this list, so it is given on the command line of every ORFS run.
+ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(ORFS_DONT_USE)"
+
+.PHONY: platform
+platform:
+	$(PYTHON) scripts/setup_platform.py --target $(PLATFORM_COPY)
+
+# ---------------------------------------------------------------------------
+# Sort slice
+# ---------------------------------------------------------------------------
+SLICE_CONFIG    = $(CURDIR)/flow/sort_slice/config.mk
+SLICE_WORK      = build/flow/sort_slice
+SLICE_RESULTS   = $(SLICE_WORK)/results/asap7/sort_slice/base
+SLICE_FLOORPLAN = $(SLICE_WORK)/floorplan
+SLICE_FLOW      = $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG)
+
+.PHONY: slice-synth slice-floorplan slice-place slice-views slice-report slice-image
+slice-synth: platform
+	$(SLICE_FLOW) synth
+
+slice-floorplan: slice-synth
+	openroad -python flow/sort_slice/floorplan.py $(SLICE_RESULTS)/1_synth.odb $(SLICE_FLOORPLAN)
+	$(SLICE_FLOW) floorplan
+
+slice-place: slice-floorplan
+	$(SLICE_FLOW) place
+
+# Views for the top, one session a corner: with both corners loaded the fast
+# view takes the slow corner's clock-to-output.
+slice-views: slice-place
+	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
+
+slice-report:
+	REPORT_SDC=$(CURDIR)/constraints/sort_slice_func.sdc $(SLICE_FLOW) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/sort_slice/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+slice-image:
+	SHAPES_ODB=$(SLICE_RESULTS)/3_place.odb SHAPES_OUT=$(SLICE_WORK)/place.shapes \
+	    openroad -no_splash -exit flow/common/layout_shapes.tcl
+	klayout -zz -r flow/common/layout_image.py -rd shapes=$(SLICE_WORK)/place.shapes -rd png=$(SLICE_WORK)/place.png
+
+# ---------------------------------------------------------------------------
+# Top
+# ---------------------------------------------------------------------------
+TOP_TARGETS = top-synth top-floorplan top-place
+
+ifneq ($(wildcard flow/bvh_builder/flow.mk),)
+include flow/bvh_builder/flow.mk
+.PHONY: $(TOP_TARGETS)
+top-synth: platform slice-views bvh_builder-synth
+top-floorplan: platform slice-views bvh_builder-floorplan
+top-place: platform slice-views bvh_builder-place
+else
+.PHONY: $(TOP_TARGETS)
+$(TOP_TARGETS):
+	@echo "$@: flow/bvh_builder/flow.mk is not in this checkout" >&2
+	@false
+endif
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+SLVT_NETLISTS += $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/3_place.odb
+
+.PHONY: slvt
+slvt:
+	$(PYTHON) scripts/count_slvt.py $(SLVT_NETLISTS)
+
+# ---------------------------------------------------------------------------
+# Clean
+# ---------------------------------------------------------------------------
+.PHONY: clean
+clean:
+	rm -rf build/flow $(PLATFORM_COPY)

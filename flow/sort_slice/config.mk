@@ -1,0 +1,49 @@
+# ---------------------------------------------------------------------------
+# config.mk : sort slice ORFS configuration
+# ---------------------------------------------------------------------------
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
+SLICE_DIR := $(PROJECT_ROOT)/flow/sort_slice
+
+export DESIGN_NAME     = sort_slice
+export DESIGN_NICKNAME = sort_slice
+export WORK_HOME       = $(PROJECT_ROOT)/build/flow/sort_slice
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+export VERILOG_FILES   = $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv)) \
+                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/sort_slice_func.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# The flow times scan_en as a switching input; sign-off holds it per mode.
+export SCAN_EN_FREE    = 1
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# floorplan.py writes the outline and the SRAM placement from the
+# synthesized netlist before the floorplan stage runs.
+FLOORPLAN_DIR := $(WORK_HOME)/floorplan
+-include $(FLOORPLAN_DIR)/floorplan.mk
+
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export PDN_TCL             = $(SLICE_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_replace.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+export MIN_ROUTING_LAYER             = M2
+export MAX_ROUTING_LAYER             = M5
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+export PRE_IO_PLACEMENT_TCL          = $(SLICE_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export PLACE_DENSITY                 = 0.60
+
+# Eight chains through every slice register, each closed by a lockup latch.
+export SCAN_CHAINS = core_clk 8 latch
