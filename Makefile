@@ -88,6 +88,36 @@ slvt:
 	$(PYTHON) scripts/count_slvt.py $(SLVT_NETLISTS)
 
 # ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+CI_DIR = build/ci
+
+.PHONY: model-test cases-check bench-slice bench-top early-slice early-top ci
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases-check:
+	rm -rf $(CI_DIR)/cases
+	$(PYTHON) model/make_cases.py $(CI_DIR)/cases > /dev/null
+	cd $(CI_DIR)/cases && for file in *; do \
+	    cmp -s $$file $(CURDIR)/tests/cases/$$file || { echo "stale case file: $$file" >&2; exit 1; }; \
+	done
+
+bench-slice:
+	signoff run signoff/sort_slice.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/signoff/sort_slice
+
+bench-top:
+	signoff run signoff/bvh_builder.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/signoff/bvh_builder
+
+early-slice: slice-place
+	signoff run signoff/sort_slice.toml --early $(SLICE_RESULTS)/3_place.odb -j 4 --out $(CI_DIR)/signoff/sort_slice.early
+
+early-top: bvh_builder-synth
+	signoff run signoff/bvh_builder.toml --early $(BVH_BUILDER_RESULTS)/1_2_yosys.v -j 4 --out $(CI_DIR)/signoff/bvh_builder.early
+
+ci: model-test cases-check bench-slice bench-top early-slice early-top slvt
+
+# ---------------------------------------------------------------------------
 # Clean
 # ---------------------------------------------------------------------------
 .PHONY: clean

@@ -40,3 +40,26 @@ name = "sort_slice"
 lef  = "build/flow/sort_slice/results/asap7/sort_slice/base/sort_slice.lef"
 gds  = "build/flow/sort_slice/results/asap7/sort_slice/base/6_final.gds"
 lib  = { slow = "build/flow/sort_slice/results/asap7/sort_slice/base/sort_slice_slow.lib", fast = "build/flow/sort_slice/results/asap7/sort_slice/base/sort_slice_fast.lib", typical = "build/flow/sort_slice/results/asap7/sort_slice/base/sort_slice_typical.lib" }
+
+# ---------------------------------------------------------------------------
+# Port budgets in scan shift
+# ---------------------------------------------------------------------------
+# The functional budgets are the specification's. In shift every clock runs
+# at 5 ns; inputs keep 65% outside, and outputs 25% because scan_out and
+# tp_tdo leave falling-edge cells.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.25]
+output_ns = [0.0, 1.25]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are inserted after floorplan; functional mode holds scan_en low"
