@@ -1,0 +1,88 @@
+# ---------------------------------------------------------------------------
+# config.mk : top-level ORFS settings for bvh_builder
+# ---------------------------------------------------------------------------
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/asap7.mk
+BVH_BUILDER_FLOW := $(PROJECT_ROOT)/flow/bvh_builder
+
+export DESIGN_NAME     = bvh_builder
+export DESIGN_NICKNAME = bvh_builder
+export WORK_HOME      ?= $(PROJECT_ROOT)/build/flow/bvh_builder
+
+# ---------------------------------------------------------------------------
+# Views of the hardened slice and the SRAMs
+# ---------------------------------------------------------------------------
+# The slice flow writes these from its placed database, one corner a view.
+SLICE_RESULTS      ?= $(PROJECT_ROOT)/build/flow/sort_slice/results/asap7/sort_slice/base
+SLICE_LEF          ?= $(SLICE_RESULTS)/sort_slice.lef
+SLICE_SLOW_LIB     ?= $(SLICE_RESULTS)/sort_slice_slow.lib
+SLICE_FAST_LIB     ?= $(SLICE_RESULTS)/sort_slice_fast.lib
+SLICE_TYPICAL_LIB  ?= $(SLICE_RESULTS)/sort_slice_typical.lib
+
+SRAM_MASTERS        = fakeram_256x128 fakeram7_64x256
+SRAM_LEFS           = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+SRAM_LIBS           = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+export ADDITIONAL_LEFS = $(SLICE_LEF) $(SRAM_LEFS)
+export ADDITIONAL_LIBS = $(SLICE_SLOW_LIB) $(SRAM_LIBS)
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+BVH_BUILDER_RTL    ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)) \
+                      $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv))
+BVH_BUILDER_SDC    ?= $(PROJECT_ROOT)/constraints/bvh_builder_func.sdc
+
+export VERILOG_FILES = $(BVH_BUILDER_RTL)
+export SDC_FILE      = $(BVH_BUILDER_SDC)
+
+# The flow times scan_en as a switching input; sign-off holds it per mode.
+export SCAN_EN_FREE  = 1
+
+# ---------------------------------------------------------------------------
+# Timing corners
+# ---------------------------------------------------------------------------
+# The slice has a view for each corner, the SRAMs a typical one for all.
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(SLICE_SLOW_LIB) $(SRAM_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB) $(SRAM_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_TYPICAL_LIB) $(SRAM_LIBS)
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# floorplan.py writes the outline and the placement of macros, pins and the
+# monitor keep-out from the synthesized netlist.
+BVH_BUILDER_FLOORPLAN ?= $(WORK_HOME)/floorplan
+-include $(BVH_BUILDER_FLOORPLAN)/outline.mk
+
+export FOOTPRINT_TCL       = $(BVH_BUILDER_FLOORPLAN)/pins_and_keepout.tcl
+export MACRO_PLACEMENT_TCL = $(BVH_BUILDER_FLOORPLAN)/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export PRE_TAPCELL_TCL     = $(BVH_BUILDER_FLOW)/keepout_rows.tcl
+export PDN_TCL             = $(BVH_BUILDER_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_replace.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+# Chains 0 to 7 run into slice 0's scan_in; chains 8 and 9 end at the port.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(BVH_BUILDER_FLOW)/place_for_scan.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_CHAINS                   = core_clk 8 block fab_clk 1 port tck 1 port
+
+# Routability mode took global placement from 2 to 16 minutes and left
+# worse slack, while the placement without it routed globally with no
+# overflow. Congestion is judged at global route instead.
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# ---------------------------------------------------------------------------
+# Final report
+# ---------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(BVH_BUILDER_FLOW)/pre_final_report.tcl

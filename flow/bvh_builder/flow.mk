@@ -1,0 +1,65 @@
+# ---------------------------------------------------------------------------
+# flow.mk : top flow through placement, floorplan check, picture
+# ---------------------------------------------------------------------------
+
+BVH_BUILDER_CONFIG     := $(CURDIR)/flow/bvh_builder/config.mk
+BVH_BUILDER_WORK       ?= $(CURDIR)/build/flow/bvh_builder
+BVH_BUILDER_RESULTS     = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/base
+BVH_BUILDER_FLOORPLAN   = $(BVH_BUILDER_WORK)/floorplan
+BVH_BUILDER_THREADS    ?= 4
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can
+# add to it. DFFHQx4 and DFFLQx4 have no scan twin.
+BVH_BUILDER_DONT_USE   ?= $(or $(ORFS_DONT_USE),*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*)
+
+BVH_BUILDER_ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                          DESIGN_CONFIG=$(BVH_BUILDER_CONFIG) \
+                          WORK_HOME=$(BVH_BUILDER_WORK) \
+                          NUM_CORES=$(BVH_BUILDER_THREADS) \
+                          DONT_USE_CELLS='$(BVH_BUILDER_DONT_USE)'
+
+BVH_BUILDER_OPENROAD    = TMPDIR=/tmp openroad -no_splash -threads $(BVH_BUILDER_THREADS) -exit
+
+.PHONY: bvh_builder-synth bvh_builder-floorplan bvh_builder-place bvh_builder-check-floorplan bvh_builder-picture
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+bvh_builder-synth:
+	$(BVH_BUILDER_ORFS) synth
+
+$(BVH_BUILDER_RESULTS)/1_synth.odb: bvh_builder-synth
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+$(BVH_BUILDER_FLOORPLAN)/outline.mk: $(BVH_BUILDER_RESULTS)/1_synth.odb flow/bvh_builder/floorplan.py
+	$(BVH_BUILDER_OPENROAD) -python flow/bvh_builder/floorplan.py \
+	  --db $(BVH_BUILDER_RESULTS)/1_synth.odb --out $(BVH_BUILDER_FLOORPLAN) \
+	  $(if $(BVH_BUILDER_CELL_AREA),--cell-area $(BVH_BUILDER_CELL_AREA))
+
+bvh_builder-floorplan: $(BVH_BUILDER_FLOORPLAN)/outline.mk
+	$(BVH_BUILDER_ORFS) floorplan
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+bvh_builder-place: bvh_builder-floorplan
+	$(BVH_BUILDER_ORFS) place
+
+# ---------------------------------------------------------------------------
+# Checks and picture
+# ---------------------------------------------------------------------------
+
+BVH_BUILDER_CHECKED    ?= $(BVH_BUILDER_RESULTS)/3_place.odb
+
+bvh_builder-check-floorplan:
+	$(BVH_BUILDER_OPENROAD) -python scripts/check_floorplan.py --level top \
+	  --db $(BVH_BUILDER_CHECKED) --config $(BVH_BUILDER_CONFIG)
+
+bvh_builder-picture:
+	$(BVH_BUILDER_OPENROAD) -python flow/bvh_builder/picture.py \
+	  --db $(BVH_BUILDER_RESULTS)/3_place.odb --out $(BVH_BUILDER_WORK)/bvh_builder_placed.png
