@@ -48,7 +48,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 # ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
-# The three clocks are asynchronous. Every path between them ends on a
+# The three clocks are asynchronous. The fabric and TCK domains meet only
+# through the core domain, so only core crossings are bounded. Every path
+# between them ends on a
 # sync_bit first stage or on data that a synchronized request or acknowledge
 # qualifies. Each is bounded to the faster clock's period, without clock
 # latency, so that a first stage settles within one cycle and held data is
@@ -58,8 +60,6 @@ set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_cl
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks fab_clk]  -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_clocks tck]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks tck]      -to [get_clocks core_clk]
-set_max_delay -ignore_clock_latency 2500 -from [get_clocks fab_clk]  -to [get_clocks tck]
-set_max_delay -ignore_clock_latency 2500 -from [get_clocks tck]      -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {fab_clk tck}]
 set_false_path -hold -from [get_clocks fab_clk]  -to [get_clocks {core_clk tck}]
 set_false_path -hold -from [get_clocks tck]      -to [get_clocks {core_clk fab_clk}]
@@ -122,6 +122,8 @@ set_output_delay {*}$test   -min 0   [get_ports {scan_out[9]}]
 # Each slice chain ends on a lockup latch that opens on the falling edge, and
 # while scan_en is 0 no register takes its scan input. Setup from the slices'
 # scan outputs and to the top's scan outputs is timed in shift mode only;
-# hold stays checked here.
+# hold stays checked here. The scan outputs reach only scan-flop SI pins and
+# the top's scan_out ports, and with scan_en at 0 no SI pin is selected, so no
+# functional value is captured on these paths.
 set_false_path -setup -through [get_pins */scan_out*]
 set_false_path -setup -to [get_ports scan_out*]

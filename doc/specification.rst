@@ -504,8 +504,9 @@ it is high, and the acknowledge level is synchronized back.
 ----------
 
 Resets are synchronous and active low, one per domain: ``core_rst_n``,
-``fab_rst_n`` and ``tck_rst_n``. Each is synchronized into the other two
-domains. A reset of one domain leaves the other domains running.
+``fab_rst_n`` and ``tck_rst_n``. The handshakes all run between the core
+domain and one other, so the core reset is synchronized into the fabric and
+TCK domains, and the fabric and TCK resets into the core domain. A reset of one domain leaves the other domains running.
 
 ============  ==========  ====================================================
 Reset         Minimum     Effect
