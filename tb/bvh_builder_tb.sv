@@ -15,6 +15,7 @@ module bvh_builder_tb;
     localparam int    SETUP_LOW      = 4;
     localparam int    AHB_TIMEOUT    = 4000;
     localparam int    POLL_LIMIT     = 40;
+    localparam int    LONG_BATCH     = 66000;
     localparam real   FAB_PERIOD     = 2.5;
     localparam real   TCK_PERIOD     = 40.0;
     localparam real   RESET_MIN_NS   = 160.0;
@@ -1058,6 +1059,44 @@ module bvh_builder_tb;
     endtask
 
     // -----------------------------------------------------------------------
+    // Deal with slices 0 and 3 exchanged
+    // -----------------------------------------------------------------------
+    // No key of slices 0 and 3 in the conflict case occurs in another slice, so
+    // the exchange leaves the merged order and the nodes as they are, and only
+    // the stall counts of the two slices change places.
+    task automatic exchanged_deal_test();
+        int          b;
+        int          position;
+        int          source;
+        int          done_before;
+        bit          taken;
+        logic [31:0] held;
+
+        b = largest_batch();
+        if (batch_prims[b] % 256 != 0) begin
+            fail($sformatf("batch %0d holds %0d primitives, not whole rounds of four chunks", b, batch_prims[b]));
+            return;
+        end
+
+        done_before = batches_done;
+        @(posedge core_clk);
+        send_plan_beat(batch_head[b], taken);
+        for (position = 0; position < batch_prims[b] && taken; position++) begin
+            if (position[7:6] == 2'd0 || position[7:6] == 2'd3)
+                source = batch_head[b] + 1 + (position ^ 32'hC0);
+            else
+                source = batch_head[b] + 1 + position;
+            send_beat(beats[source], beat_kind[source], b, 0, position == batch_prims[b] - 1, taken);
+        end
+        wait_batch_done(done_before, 200000);
+
+        held = expect_stalls[0];
+        expect_stalls[0] = expect_stalls[3];
+        expect_stalls[3] = held;
+        check_registers("batch dealt with slices 0 and 3 exchanged");
+    endtask
+
+    // -----------------------------------------------------------------------
     // Framing run
     // -----------------------------------------------------------------------
     task automatic framing_test();
@@ -1236,6 +1275,19 @@ module bvh_builder_tb;
         reg_expect(REG_CTRL, 32'h1, "CTRL after core reset");
         reg_expect(REG_STATUS, 32'h0, "STATUS after core reset");
         check_registers("counters after core reset");
+
+        // batch held past 2^16 cycles by node_ready
+        ready_mode = 3;
+        node_ready = 1'b0;
+        done_before = batches_done;
+        send_beats(batch_head[3], batch_last[3] + 1, complete);
+        core_cycles(LONG_BATCH);
+        node_ready = 1'b1;
+        wait_batch_done(done_before, 200000);
+        ready_mode = 0;
+        if (last_cycles <= LONG_BATCH)
+            fail($sformatf("held batch took %0d cycles, not over %0d", last_cycles, LONG_BATCH));
+        check_registers("batch held past 2^16 cycles");
     endtask
 
     // -----------------------------------------------------------------------
@@ -1566,7 +1618,12 @@ module bvh_builder_tb;
             if (selection[2])
                 tap_idle(1);
             tp_set_addr(MARK_MACRO, MARK_ROW, MARK_LANE, previous);
+            if (selection[2] && previous !== 16'h0)
+                fail($sformatf("SET_ADDR after minimum resets %b captures %h, expected 0", selection[2:0], previous));
             tp_set_data(REQ_READ, '0, 1'b0, status, word);
+            if (selection[2] && word !== 32'h0)
+                fail($sformatf("first SET_DATA after minimum resets %b captures word %h, expected 0",
+                               selection[2:0], word));
             tp_wait(status, word);
             if (status !== ST_OKAY || word !== 32'h0F0F_0F0F)
                 fail($sformatf("read after minimum resets %b: status %b word %h", selection, status, word));
@@ -1627,6 +1684,14 @@ module bvh_builder_tb;
                     fail($sformatf("poll after a core reset in step %0d of a request: %b", k, status));
                 if (side == 1 && status !== ST_OKAY)
                     fail($sformatf("poll after a TCK reset in step %0d of a request: %b", k, status));
+                if (side == 1 && word !== 32'h0)
+                    fail($sformatf("poll after a TCK reset in step %0d of a request: word %h, expected 0", k, word));
+                if (side == 1) begin
+                    tp_set_addr(MARK_MACRO, MARK_ROW, MARK_LANE, previous);
+                    if (previous !== 16'h0)
+                        fail($sformatf("SET_ADDR after a TCK reset in step %0d captures %h, expected 0", k,
+                                       previous));
+                end
                 tp_write(MARK_MACRO, MARK_ROW, MARK_LANE, 32'h0F0F_0F0F, "marker after a reset in a handshake");
                 tp_expect(MARK_MACRO, MARK_ROW, MARK_LANE, 32'h0F0F_0F0F, "marker, no replay of the cut request");
             end
@@ -1677,6 +1742,10 @@ module bvh_builder_tb;
                 run_case(1'b1);
                 gap_pct = 0;
                 ready_mode = 0;
+            end
+            "conflict": begin
+                run_case(1'b1);
+                exchanged_deal_test();
             end
             default:        run_case(1'b1);
         endcase

@@ -17,6 +17,7 @@ module sort_slice_tb;
     localparam int    LATE_RECORDS  = 4;
     localparam int    BUSY_FALL     = 4;
     localparam int    SORT_TIMEOUT  = 20000;
+    localparam int    IDLE_WINDOW   = 64;
     localparam real   RESET_MIN_NS  = 160.0;
     localparam string CASE_DIR      = "tests/cases/";
 
@@ -573,6 +574,17 @@ module sort_slice_tb;
         send_keys(b, 0, batch_count[b], 0);
         start_sort(b);
         finish_batch(b);
+
+        // mid-run, then idle with no record and sts_busy low
+        wait_idle();
+        start_batch(b);
+        send_keys(b, 0, batch_count[b], 0);
+        start_sort(b);
+        while (received < batch_count[b] / 2)
+            cycles(1);
+        apply_reset();
+        end_reset();
+        cycles(IDLE_WINDOW);
 
         // reset while idle and the run then read back
         apply_reset();
