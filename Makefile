@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# Makefile : Bittern-BVH build, from platform to placement
+# Makefile : Bittern-BVH build, from platform to GDS and sign-off
 # ---------------------------------------------------------------------------
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 6
@@ -33,7 +33,8 @@ SLICE_RESULTS   = $(SLICE_WORK)/results/asap7/sort_slice/base
 SLICE_FLOORPLAN = $(SLICE_WORK)/floorplan
 SLICE_FLOW      = $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-views slice-report slice-image
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views
+.PHONY: slice-report slice-final-report slice-image slice-signoff
 slice-synth: platform
 	$(SLICE_FLOW) synth
 
@@ -44,21 +45,44 @@ slice-floorplan: slice-synth
 slice-place: slice-floorplan
 	$(SLICE_FLOW) place
 
+slice-cts: slice-place
+	$(SLICE_FLOW) cts
+
+slice-route: slice-cts
+	$(SLICE_FLOW) route
+
+slice-final: slice-route
+	$(SLICE_FLOW) finish
+
 # Views for the top, one session a corner: with both corners loaded the fast
 # view takes the slow corner's clock-to-output.
-slice-views: slice-place
-	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
-	$(SLICE_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
+slice-views: slice-final
+	for corner in slow fast typical; do \
+	    VIEW_SDC=$(CURDIR)/constraints/sort_slice_func.sdc $(SLICE_FLOW) run CORNERS=$$corner \
+	        RUN_SCRIPT=$(CURDIR)/flow/sort_slice/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
 
 slice-report:
 	REPORT_SDC=$(CURDIR)/constraints/sort_slice_func.sdc $(SLICE_FLOW) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/sort_slice/report_place.tcl RUN_LOG_NAME_STEM=report_place
 
+slice-final-report: slice-final
+	REPORT_SDC=$(CURDIR)/constraints/sort_slice_func.sdc $(SLICE_FLOW) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/sort_slice/report_final.tcl RUN_LOG_NAME_STEM=report_final
+
 slice-image:
 	SHAPES_ODB=$(SLICE_RESULTS)/3_place.odb SHAPES_OUT=$(SLICE_WORK)/place.shapes \
 	    openroad -no_splash -exit flow/common/layout_shapes.tcl
 	klayout -zz -r flow/common/layout_image.py -rd shapes=$(SLICE_WORK)/place.shapes -rd png=$(SLICE_WORK)/place.png
+
+# The whole sign-off run, then the checks that it does not make.
+SLICE_SIGNOFF = build/signoff/sort_slice
+
+slice-signoff: slice-final-report
+	signoff run signoff/sort_slice.toml -j $(NUM_CORES) --out $(SLICE_SIGNOFF)
+	$(PYTHON) scripts/count_slvt.py $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.odb
+	openroad -python scripts/check_floorplan.py --level slice \
+	    --db $(SLICE_RESULTS)/6_final.odb --config $(SLICE_CONFIG)
 
 # ---------------------------------------------------------------------------
 # Top
@@ -81,7 +105,7 @@ endif
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
-SLVT_NETLISTS += $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/3_place.odb
+SLVT_NETLISTS += $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/3_place.odb $(BVH_BUILDER_RESULTS)/1_2_yosys.v
 
 .PHONY: slvt
 slvt:
@@ -92,7 +116,7 @@ slvt:
 # ---------------------------------------------------------------------------
 CI_DIR = build/ci
 
-.PHONY: model-test cases-check bench-slice bench-top early-slice early-top ci
+.PHONY: model-test cases-check bench-slice bench-top early-slice check-slice early-top ci
 model-test:
 	$(PYTHON) model/test_model.py
 
@@ -109,13 +133,25 @@ bench-slice:
 bench-top:
 	signoff run signoff/bvh_builder.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/signoff/bvh_builder
 
+check-slice: slice-place
+	TMPDIR=/tmp openroad -no_splash -threads 2 -exit -python scripts/check_floorplan.py --level slice \
+	    --stage placed --db $(SLICE_RESULTS)/3_place.odb --config flow/sort_slice/config.mk
+
 early-slice: slice-place
 	signoff run signoff/sort_slice.toml --early $(SLICE_RESULTS)/3_place.odb -j 4 --out $(CI_DIR)/signoff/sort_slice.early
 
 early-top: bvh_builder-synth
 	signoff run signoff/bvh_builder.toml --early $(BVH_BUILDER_RESULTS)/1_2_yosys.v -j 4 --out $(CI_DIR)/signoff/bvh_builder.early
 
-ci: model-test cases-check bench-slice bench-top early-slice early-top slvt
+# The top's mutant run is the longest step, so it runs beside the rest.
+ci: model-test cases-check platform
+	mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory bench-top > $(CI_DIR)/bench-top.log 2>&1 & top=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory bench-slice early-slice check-slice early-top slvt || status=1; \
+	wait $$top || status=1; \
+	cat $(CI_DIR)/bench-top.log; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Clean

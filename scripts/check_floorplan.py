@@ -19,6 +19,11 @@ import odb
 UTILIZATION           = 54.0
 UTILIZATION_TOLERANCE = 1.0
 
+# Before the clock tree, hold repair and timing repair a layout may sit up to
+# four points under the target: those steps add up to 8% of the cell area,
+# which is about four points at the slice.
+UTILIZATION_BEFORE_TREE = 4.0
+
 # The outline is snapped to the site and row grid, which moves the ratio
 # by less than 0.5%.
 ASPECT_TOLERANCE      = 0.005
@@ -105,6 +110,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--level", choices=sorted(LEVELS), required=True)
 parser.add_argument("--db", required=True)
 parser.add_argument("--config", required=True)
+parser.add_argument("--stage", choices=["placed", "routed"], default="routed")
 args = parser.parse_args()
 target = LEVELS[args.level]
 
@@ -174,9 +180,13 @@ macro_area = sum(microns(m.getMaster().getWidth()) * microns(m.getMaster().getHe
 cell_area = sum(microns(c.getMaster().getWidth()) * microns(c.getMaster().getHeight()) for c in cells)
 core_area = (core[2] - core[0]) * (core[3] - core[1])
 utilization = (cell_area + macro_area) / core_area * 100
-report(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
+lowest = UTILIZATION - UTILIZATION_TOLERANCE
+if args.stage == "placed":
+    lowest = UTILIZATION - UTILIZATION_BEFORE_TREE
+highest = UTILIZATION + UTILIZATION_TOLERANCE
+report(lowest <= utilization <= highest, "utilization",
        f"{utilization:.2f}% = ({cell_area:.1f} cells + {macro_area:.1f} macros) / {core_area:.1f} um2 core "
-       f"(target {UTILIZATION}% within {UTILIZATION_TOLERANCE} point)")
+       f"(target {UTILIZATION}%, {lowest:.1f} to {highest:.1f}% when {args.stage})")
 
 # ---------------------------------------------------------------------------
 # Macros and orientations
