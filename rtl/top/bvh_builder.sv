@@ -44,6 +44,72 @@ module bvh_builder (
 );
 
     // ---------------------------------------------------------------------------
+    // Core reset distribution
+    // ---------------------------------------------------------------------------
+
+    // core_rst_n is registered at the pin and then once more for each unit and
+    // each slice, so every unit and slice leaves reset in the same cycle. The
+    // links and the other domains follow the pin registers, a cycle ahead of
+    // the units. Each copy is kept, because synthesis would otherwise merge
+    // flops with one input and rebuild the fanout that they split.
+    localparam int RESET_INGEST  = 0;
+    localparam int RESET_MERGE   = 1;
+    localparam int RESET_SPLIT   = 2;
+    localparam int RESET_STORE   = 3;
+    localparam int RESET_EMITTER = 4;
+    localparam int RESET_OUTPUT  = 5;
+    localparam int RESET_REGS    = 6;
+    localparam int RESET_TEST    = 7;
+    localparam int RESET_MEMORY  = 8;
+    localparam int RESET_STATUS  = 9;
+    localparam int RESET_UNITS   = 10;
+
+    logic         core_rst_pin_n;
+    logic         prim_enable;
+    logic         node_enable;
+    logic [RESET_UNITS-1:0] unit_rst_n;
+    logic [3:0]   slice_rst_n;
+
+    // Pin registers
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+        core_rst_pin_n <= core_rst_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+        prim_enable <= core_rst_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+        node_enable <= core_rst_n;
+    end
+
+    // Unit and slice copies
+    for (genvar u = 0; u < RESET_UNITS; u++) begin : g_unit_reset
+        logic copy;
+
+        (* keep *)
+        always_ff @(posedge core_clk) begin
+            copy <= core_rst_pin_n;
+        end
+
+        assign unit_rst_n[u] = copy;
+    end
+
+    for (genvar s = 0; s < 4; s++) begin : g_slice_reset
+        logic copy;
+
+        (* keep *)
+        always_ff @(posedge core_clk) begin
+            copy <= core_rst_pin_n;
+        end
+
+        assign slice_rst_n[s] = copy;
+    end
+
+    // ---------------------------------------------------------------------------
     // Register file
     // ---------------------------------------------------------------------------
 
@@ -76,7 +142,7 @@ module bvh_builder (
         .ahb_hsize     (ahb_hsize),
         .ahb_hwdata    (ahb_hwdata),
         .ahb_hready    (ahb_hready),
-        .core_rst_n    (core_rst_n),
+        .core_rst_n    (core_rst_pin_n),
         .reg_ack       (reg_ack),
         .reg_rdata     (reg_rdata),
         .reg_error     (reg_error),
@@ -92,7 +158,7 @@ module bvh_builder (
 
     core_regs u_core_regs (
         .core_clk           (core_clk),
-        .core_rst_n         (core_rst_n),
+        .core_rst_n         (unit_rst_n[RESET_REGS]),
         .fab_rst_n          (fab_rst_n),
         .reg_req            (reg_req),
         .reg_write          (reg_write),
@@ -141,7 +207,7 @@ module bvh_builder (
         .tck_rst_n  (tck_rst_n),
         .tp_tms     (tp_tms),
         .tp_tdi     (tp_tdi),
-        .core_rst_n (core_rst_n),
+        .core_rst_n (core_rst_pin_n),
         .test_ack   (test_ack),
         .test_rdata (test_rdata),
         .scan_en    (scan_en),
@@ -156,7 +222,7 @@ module bvh_builder (
 
     test_access u_test_access (
         .core_clk     (core_clk),
-        .core_rst_n   (core_rst_n),
+        .core_rst_n   (unit_rst_n[RESET_TEST]),
         .tck_rst_n    (tck_rst_n),
         .test_req     (test_req),
         .test_write   (test_write),
@@ -198,7 +264,8 @@ module bvh_builder (
 
     ingest_deal u_ingest_deal (
         .core_clk           (core_clk),
-        .core_rst_n         (core_rst_n),
+        .core_rst_n         (unit_rst_n[RESET_INGEST]),
+        .link_enable        (prim_enable),
         .scan_en            (scan_en),
         .prim_valid         (prim_valid),
         .prim_ready         (prim_ready),
@@ -251,7 +318,7 @@ module bvh_builder (
     for (genvar s = 0; s < 4; s++) begin : g_slice
         sort_slice u_slice (
             .core_clk   (core_clk),
-            .core_rst_n (core_rst_n),
+            .core_rst_n (slice_rst_n[s]),
             .cfg_load   (slice_cfg_load[s]),
             .cfg_origin (slice_in_bounds[96*s +: 48]),
             .cfg_scale  (slice_in_bounds[96*s + 48 +: 48]),
@@ -279,7 +346,7 @@ module bvh_builder (
     end
 
     always_ff @(posedge core_clk) begin
-        if (!core_rst_n)
+        if (!unit_rst_n[RESET_STATUS])
             slice_busy <= '0;
         else
             slice_busy <= slice_busy_pin;
@@ -312,7 +379,7 @@ module bvh_builder (
 
     run_merge u_run_merge (
         .core_clk     (core_clk),
-        .core_rst_n   (core_rst_n),
+        .core_rst_n   (unit_rst_n[RESET_MERGE]),
         .scan_en      (scan_en),
         .run_valid    (run_valid),
         .run_key      (run_key),
@@ -330,7 +397,7 @@ module bvh_builder (
 
     split_level u_split_level (
         .core_clk     (core_clk),
-        .core_rst_n   (core_rst_n),
+        .core_rst_n   (unit_rst_n[RESET_SPLIT]),
         .freeze       (freeze),
         .record_valid (record_valid),
         .record_key   (record_key),
@@ -344,7 +411,7 @@ module bvh_builder (
 
     bounds_store u_bounds_store (
         .core_clk    (core_clk),
-        .core_rst_n  (core_rst_n),
+        .core_rst_n  (unit_rst_n[RESET_STORE]),
         .scan_en     (scan_en),
         .store_write (store_write),
         .store_index (store_index),
@@ -383,7 +450,7 @@ module bvh_builder (
 
     emitter u_emitter (
         .core_clk    (core_clk),
-        .core_rst_n  (core_rst_n),
+        .core_rst_n  (unit_rst_n[RESET_EMITTER]),
         .scan_en     (scan_en),
         .fetch_start   (fetch_valid),
         .fetch_pending (fetch_pending),
@@ -400,7 +467,8 @@ module bvh_builder (
 
     node_output u_node_output (
         .core_clk     (core_clk),
-        .core_rst_n   (core_rst_n),
+        .core_rst_n   (unit_rst_n[RESET_OUTPUT]),
+        .link_enable  (node_enable),
         .scan_en      (scan_en),
         .close_count  (close_count),
         .node_data0   (node_data0),
@@ -430,7 +498,7 @@ module bvh_builder (
 
     memory_access u_memory_access (
         .core_clk        (core_clk),
-        .core_rst_n      (core_rst_n),
+        .core_rst_n      (unit_rst_n[RESET_MEMORY]),
         .mem_req         (mem_req),
         .mem_write       (mem_write),
         .mem_macro       (mem_macro),
@@ -462,7 +530,7 @@ module bvh_builder (
 
     batch_monitor u_batch_monitor (
         .core_clk      (core_clk),
-        .core_rst_n    (core_rst_n),
+        .core_rst_n    (unit_rst_n[RESET_STATUS]),
         .header_taken  (header_taken),
         .batch_start   (batch_start),
         .last_accepted (event_last),

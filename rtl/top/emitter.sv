@@ -36,8 +36,8 @@ module emitter (
     logic [2:0]   queue_count_next;
     logic [3:0]   queue_claim;
     logic [132:0] head;
-    logic         record_done;
-    logic         record_present;
+    logic         queue_take;
+    logic         queue_ready;
 
     for (genvar e = 0; e < 4; e++) begin : g_queue
         logic entry_clk;
@@ -58,7 +58,7 @@ module emitter (
         assign queue_entry[e] = stored;
     end
 
-    assign queue_count_next = queue_count + {2'd0, entry_valid} - {2'd0, record_done};
+    assign queue_count_next = queue_count + {2'd0, entry_valid} - {2'd0, queue_take};
     assign queue_claim      = {1'b0, queue_count_next} + {3'd0, fetch_pending} + {3'd0, fetch_start};
 
     always_ff @(posedge core_clk) begin
@@ -70,7 +70,7 @@ module emitter (
         end else begin
             if (entry_valid)
                 queue_write <= {queue_write[2:0], queue_write[3]};
-            if (record_done)
+            if (queue_take)
                 queue_read <= {queue_read[2:0], queue_read[3]};
             queue_count <= queue_count_next;
             freeze      <= (queue_claim >= 4'd4);
@@ -83,56 +83,96 @@ module emitter (
             head = head | (queue_entry[e] & {133{queue_read[e]}});
     end
 
-    assign record_present = (queue_count != 3'd0);
+    assign queue_ready = (queue_count != 3'd0);
 
     // ---------------------------------------------------------------------------
-    // Current entry
+    // Current record
     // ---------------------------------------------------------------------------
 
-    logic         record_last;
-    logic [4:0]   record_level;
-    logic         carry_active;
-    logic [95:0]  carry_bounds;
-    logic [31:0]  carry_ref;
+    // The record in work is held in flops, so every input of the close
+    // decision and the unions starts at a register.
+    logic         current_valid;
+    logic         current_last;
+    logic [4:0]   current_level;
     logic [95:0]  current_bounds;
     logic [31:0]  current_ref;
+    logic         current_load;
+    logic         carry;
+    logic         current_clk;
+    logic         record_done;
+    logic [1:0]   closes;
+    logic [127:0] next_entry;
 
-    assign record_last    = head[132];
-    assign record_level   = head[131:127];
-    assign current_bounds = carry_active ? carry_bounds : head[95:0];
-    assign current_ref    = carry_active ? carry_ref : {1'b1, head[126:96]};
+    assign current_load = queue_ready & (!current_valid | record_done);
+    assign carry        = current_valid & !record_done & (closes != 2'd0);
+    assign queue_take   = current_load;
+
+    clock_gate u_current_gate (
+        .clk         (core_clk),
+        .enable      (current_load | carry),
+        .test_enable (scan_en),
+        .gated_clk   (current_clk)
+    );
+
+    always_ff @(posedge current_clk) begin
+        if (current_load) begin
+            current_ref    <= {1'b1, head[126:96]};
+            current_bounds <= head[95:0];
+        end else begin
+            current_ref    <= next_entry[127:96];
+            current_bounds <= next_entry[95:0];
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n)
+            current_valid <= 1'b0;
+        else
+            current_valid <= queue_ready | (current_valid & !record_done);
+        if (current_load) begin
+            current_last  <= head[132];
+            current_level <= head[131:127];
+        end
+    end
 
     // ---------------------------------------------------------------------------
     // Stack
     // ---------------------------------------------------------------------------
 
-    // Slot k is occupied when occupied[k] is set; the entries fill from slot 0,
-    // so occupied is a thermometer code and the top is its highest set bit.
-    logic [132:0] slot [16];
+    // Depth d (0 is the top) is occupied when occupied[d] is set, and its split
+    // level is level[d]. The three top entries have their own registers. The
+    // deeper ones stay where they were written, at position count - 1 - d, in
+    // three banks by position modulo three, so the depths 3 to 5 that a pop
+    // can reach sit in different banks.
     logic [15:0]  occupied;
-    logic [15:0]  mark [1:4];
-    logic [132:0] top [1:4];
-    logic [4:1]   below;
+    logic [4:0]   level [16];
+    logic [127:0] top [3];
+    logic [127:0] deep [13];
+    logic [16:0]  count_is;
+    logic [12:0]  deep_read;
+    logic [127:0] bank [3];
+    logic [2:0]   bank_of [3:5];
 
     always_comb begin
-        for (int j = 1; j <= 4; j++) begin
-            for (int k = 0; k < 16; k++) begin
-                if (k + j - 1 > 15)
-                    mark[j][k] = 1'b0;
-                else if (k + j > 15)
-                    mark[j][k] = occupied[k + j - 1];
-                else
-                    mark[j][k] = occupied[k + j - 1] & !occupied[k + j];
-            end
-        end
+        count_is[0]  = !occupied[0];
+        count_is[16] = occupied[15];
+        for (int k = 1; k < 16; k++)
+            count_is[k] = occupied[k - 1] & !occupied[k];
     end
 
+    // Bank reads
     always_comb begin
-        for (int j = 1; j <= 4; j++) begin
-            top[j] = '0;
-            for (int k = 0; k < 16; k++)
-                top[j] = top[j] | (slot[k] & {133{mark[j][k]}});
-            below[j] = occupied[j - 1] & (top[j][132:128] < record_level);
+        for (int i = 0; i < 13; i++)
+            deep_read[i] = occupied[i + 3] & ((i + 6 > 15) || !occupied[(i + 6) % 16]);
+        for (int b = 0; b < 3; b++) begin
+            bank[b] = '0;
+            for (int i = b; i < 13; i += 3)
+                bank[b] = bank[b] | (deep[i] & {128{deep_read[i]}});
+        end
+        for (int d = 3; d <= 5; d++) begin
+            bank_of[d] = '0;
+            for (int k = d + 1; k <= 16; k++)
+                bank_of[d][(k - 1 - d) % 3] = bank_of[d][(k - 1 - d) % 3] | count_is[k];
         end
     end
 
@@ -140,42 +180,47 @@ module emitter (
     // Close decision
     // ---------------------------------------------------------------------------
 
+    logic [3:0]   below;
     logic         forced;
     logic         single;
-    logic [1:0]   closes;
-    logic         advance;
+    logic         push;
+
+    always_comb begin
+        for (int d = 0; d < 4; d++)
+            below[d] = occupied[d] & (level[d] < current_level);
+    end
 
     // Levels only fall towards the top, so the entries to pop are a run of
     // consecutive tops and the top four compares decide the cycle.
-    assign forced = !record_last & occupied[15] & !below[1];
-    assign single = record_last & !occupied[0];
+    assign forced = !current_last & occupied[15] & !below[0];
+    assign single = current_last & !occupied[0];
 
     always_comb begin
         if (forced || single) begin
             closes      = (close_limit != 2'd0) ? 2'd1 : 2'd0;
             record_done = (close_limit != 2'd0);
-        end else if (below[1] && below[2] && below[3] && close_limit == 2'd3) begin
+        end else if (below[0] && below[1] && below[2] && close_limit == 2'd3) begin
             closes      = 2'd3;
-            record_done = !below[4];
-        end else if (below[1] && below[2] && close_limit >= 2'd2) begin
-            closes      = 2'd2;
             record_done = !below[3];
-        end else if (below[1] && close_limit >= 2'd1) begin
-            closes      = 2'd1;
+        end else if (below[0] && below[1] && close_limit >= 2'd2) begin
+            closes      = 2'd2;
             record_done = !below[2];
+        end else if (below[0] && close_limit >= 2'd1) begin
+            closes      = 2'd1;
+            record_done = !below[1];
         end else begin
             closes      = 2'd0;
-            record_done = !below[1];
+            record_done = !below[0];
         end
-        closes      = closes & {2{record_present}};
-        record_done = record_done & record_present;
+        closes      = closes & {2{current_valid}};
+        record_done = record_done & current_valid;
     end
 
-    assign advance     = record_present;
+    assign push        = record_done & !current_last;
     assign close_count = closes;
 
     // ---------------------------------------------------------------------------
-    // Union chain
+    // Unions and nodes
     // ---------------------------------------------------------------------------
 
     logic [95:0]  union1;
@@ -186,22 +231,14 @@ module emitter (
     logic [31:0]  ref2;
     logic [31:0]  ref3;
 
-    bounds_union u_union1 (
-        .first        (current_bounds),
-        .second       (top[1][95:0]),
-        .union_bounds (union1)
-    );
-
-    bounds_union u_union2 (
-        .first        (union1),
-        .second       (top[2][95:0]),
-        .union_bounds (union2)
-    );
-
-    bounds_union u_union3 (
-        .first        (union2),
-        .second       (top[3][95:0]),
-        .union_bounds (union3)
+    bounds_union u_union (
+        .box0   (current_bounds),
+        .box1   (top[0][95:0]),
+        .box2   (top[1][95:0]),
+        .box3   (top[2][95:0]),
+        .union1 (union1),
+        .union2 (union2),
+        .union3 (union3)
     );
 
     assign ref1 = {21'd0, node_index};
@@ -210,76 +247,138 @@ module emitter (
 
     // nodes of this cycle, child 0 in the low half
     assign node_data0 = single ? {EMPTY_CHILD, current_ref, current_bounds}
-                               : {current_ref, current_bounds, top[1][127:0]};
-    assign node_data1 = {ref1, union1, top[2][127:0]};
-    assign node_data2 = {ref2, union2, top[3][127:0]};
-
-    // ---------------------------------------------------------------------------
-    // Next current entry and push
-    // ---------------------------------------------------------------------------
-
-    logic [95:0]  next_bounds;
-    logic [31:0]  next_ref;
-    logic [15:0]  remaining;
-    logic [15:0]  push_slot;
-    logic         push;
+                               : {current_ref, current_bounds, top[0]};
+    assign node_data1 = {ref1, union1, top[1]};
+    assign node_data2 = {ref2, union2, top[2]};
 
     always_comb begin
         case (closes)
-            2'd1:    begin next_bounds = union1;         next_ref = ref1;        end
-            2'd2:    begin next_bounds = union2;         next_ref = ref2;        end
-            2'd3:    begin next_bounds = union3;         next_ref = ref3;        end
-            default: begin next_bounds = current_bounds; next_ref = current_ref; end
+            2'd1:    next_entry = {ref1, union1};
+            2'd2:    next_entry = {ref2, union2};
+            2'd3:    next_entry = {ref3, union3};
+            default: next_entry = {current_ref, current_bounds};
         endcase
-    end
-
-    assign remaining = occupied >> closes;
-    assign push      = record_done & !record_last;
-
-    always_comb begin
-        for (int k = 0; k < 16; k++)
-            push_slot[k] = !remaining[k] & ((k == 0) | remaining[(k + 15) % 16]);
-    end
-
-    for (genvar k = 0; k < 16; k++) begin : g_slot
-        logic slot_clk;
-
-        clock_gate u_gate (
-            .clk         (core_clk),
-            .enable      (push & push_slot[k]),
-            .test_enable (scan_en),
-            .gated_clk   (slot_clk)
-        );
-
-        logic [132:0] stored;
-
-        always_ff @(posedge slot_clk) begin
-            stored <= {record_level, next_ref, next_bounds};
-        end
-
-        assign slot[k] = stored;
     end
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
-            occupied     <= '0;
-            carry_active <= 1'b0;
-            node_index   <= '0;
-        end else if (advance) begin
-            occupied     <= push ? {remaining[14:0], 1'b1} : remaining;
-            carry_active <= !record_done;
-            if (record_done && record_last)
+            node_index <= '0;
+        end else if (current_valid) begin
+            if (record_done && current_last)
                 node_index <= '0;
             else
                 node_index <= node_index + {9'd0, closes};
         end
     end
 
-    always_ff @(posedge core_clk) begin
-        if (advance && !record_done) begin
-            carry_bounds <= next_bounds;
-            carry_ref    <= next_ref;
+    // ---------------------------------------------------------------------------
+    // Stack update
+    // ---------------------------------------------------------------------------
+
+    // shift[k] moves the stack by k - 1 entries towards the top: k = 0 is a
+    // push after no close, k = 1 leaves the entries below the top in place.
+    logic [4:0]   shift;
+    logic [15:0]  occupied_next;
+    logic [4:0]   level_next [16];
+
+    assign shift[0] = push & (closes == 2'd0);
+    assign shift[1] = push ? (closes == 2'd1) : (closes == 2'd0);
+    assign shift[2] = push ? (closes == 2'd2) : (closes == 2'd1);
+    assign shift[3] = push ? (closes == 2'd3) : (closes == 2'd2);
+    assign shift[4] = !push & (closes == 2'd3);
+
+    always_comb begin
+        occupied_next[0] = push | occupied[4'(closes)];
+        level_next[0]    = push ? current_level : level[4'(closes)];
+        for (int d = 1; d < 16; d++) begin
+            occupied_next[d] = 1'b0;
+            level_next[d]    = '0;
+            for (int k = 0; k < 5; k++) begin
+                if (d + k - 1 < 16) begin
+                    occupied_next[d] = occupied_next[d] | (shift[k] & occupied[d + k - 1]);
+                    level_next[d]    = level_next[d] | (level[d + k - 1] & {5{shift[k]}});
+                end
+            end
         end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n)
+            occupied <= '0;
+        else
+            occupied <= occupied_next;
+        level <= level_next;
+    end
+
+    // Top registers
+    logic [3:1]   pop_only;
+    logic [2:0]   top_enable;
+    logic [127:0] top_next [3];
+
+    always_comb begin
+        for (int c = 1; c <= 3; c++)
+            pop_only[c] = !push & (closes == 2'(c));
+    end
+
+    assign top_enable[0] = push | (closes != 2'd0);
+    assign top_enable[1] = !shift[1];
+    assign top_enable[2] = !shift[1];
+
+    always_comb begin
+        top_next[0] = (next_entry & {128{push}})
+                    | (top[1] & {128{pop_only[1]}})
+                    | (top[2] & {128{pop_only[2]}});
+        top_next[1] = (top[0] & {128{shift[0]}})
+                    | (top[2] & {128{shift[2]}});
+        top_next[2] = (top[1] & {128{shift[0]}});
+        for (int b = 0; b < 3; b++) begin
+            top_next[0] = top_next[0] | (bank[b] & {128{pop_only[3] & bank_of[3][b]}});
+            top_next[1] = top_next[1] | (bank[b] & {128{(shift[3] & bank_of[3][b])
+                                                        | (shift[4] & bank_of[4][b])}});
+            top_next[2] = top_next[2] | (bank[b] & {128{(shift[2] & bank_of[3][b])
+                                                        | (shift[3] & bank_of[4][b])
+                                                        | (shift[4] & bank_of[5][b])}});
+        end
+    end
+
+    for (genvar t = 0; t < 3; t++) begin : g_top
+        logic top_clk;
+
+        clock_gate u_gate (
+            .clk         (core_clk),
+            .enable      (top_enable[t]),
+            .test_enable (scan_en),
+            .gated_clk   (top_clk)
+        );
+
+        logic [127:0] stored;
+
+        always_ff @(posedge top_clk) begin
+            stored <= top_next[t];
+        end
+
+        assign top[t] = stored;
+    end
+
+    // Deep entries, written only when a push without a close moves the third
+    // entry down
+    for (genvar i = 0; i < 13; i++) begin : g_deep
+        logic deep_clk;
+
+        clock_gate u_gate (
+            .clk         (core_clk),
+            .enable      (shift[0] & count_is[i + 3]),
+            .test_enable (scan_en),
+            .gated_clk   (deep_clk)
+        );
+
+        logic [127:0] stored;
+
+        always_ff @(posedge deep_clk) begin
+            stored <= top[2];
+        end
+
+        assign deep[i] = stored;
     end
 
 endmodule

@@ -4,6 +4,7 @@
 module ingest_deal (
     input  logic         core_clk,
     input  logic         core_rst_n,
+    input  logic         link_enable,
     input  logic         scan_en,
 
     input  logic         prim_valid,
@@ -191,6 +192,7 @@ module ingest_deal (
     // ---------------------------------------------------------------------------
 
     logic         ready_next;
+    logic         link_ready;
 
     always_comb begin
         state_next = state;
@@ -221,12 +223,16 @@ module ingest_deal (
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
             state      <= HEADER;
-            prim_ready <= 1'b0;
+            link_ready <= 1'b0;
         end else begin
             state      <= state_next;
-            prim_ready <= ready_next;
+            link_ready <= ready_next;
         end
     end
+
+    // The pin register of the core reset closes the link two cycles before
+    // this unit sees the reset.
+    assign prim_ready = link_ready & link_enable;
 
     // ---------------------------------------------------------------------------
     // Bounds store write

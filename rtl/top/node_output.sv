@@ -4,6 +4,7 @@
 module node_output (
     input  logic         core_clk,
     input  logic         core_rst_n,
+    input  logic         link_enable,
     input  logic         scan_en,
 
     input  logic [1:0]   close_count,
@@ -43,8 +44,8 @@ module node_output (
     logic [255:0] write_data [3];
 
     // Landed SRAM reads and direct emitter nodes never share a cycle.
-    assign sram_store   = to_sram & (close_count != 2'd0);
-    assign queue_writes = land ? 2'd1 : (to_sram ? 2'd0 : close_count);
+    assign sram_store    = to_sram & (close_count != 2'd0);
+    assign queue_writes  = land ? 2'd1 : (to_sram ? 2'd0 : close_count);
     assign write_data[0] = land ? sram_rdata : node_data0;
     assign write_data[1] = node_data1;
     assign write_data[2] = node_data2;
@@ -59,13 +60,13 @@ module node_output (
     logic [11:0]  write_ring;
     logic [11:0]  read_ring;
     logic [3:0]   queue_count;
-    logic [3:0]   queue_count_next;
+    logic [3:0]   queue_count_next [4];
     logic [11:0]  slot_write;
     logic [2:0]   write_bank;
     logic [255:0] bank_data [3];
     logic [255:0] head;
-    logic         out_load;
     logic         pop;
+    logic         skid_valid;
 
     always_comb begin
         for (int b = 0; b < 3; b++)
@@ -109,9 +110,9 @@ module node_output (
             head = head | (slot[p] & {256{read_ring[p]}});
     end
 
-    assign out_load         = !node_valid | node_ready;
-    assign pop              = out_load & (queue_count != 4'd0);
-    assign queue_count_next = queue_count + {2'd0, queue_writes} - {3'd0, pop};
+    // The queue pops whenever the skid register is free, so node_ready only
+    // reaches the link and skid registers below.
+    assign pop = (queue_count != 4'd0) & !skid_valid;
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -127,35 +128,55 @@ module node_output (
             endcase
             if (pop)
                 read_ring <= {read_ring[10:0], read_ring[11]};
-            queue_count <= queue_count_next;
+            queue_count <= queue_count_next[close_count];
         end
     end
 
     // ---------------------------------------------------------------------------
-    // Link register
+    // Link and skid registers
     // ---------------------------------------------------------------------------
 
-    // node_ready is used only as the load enable of the link register, so a
-    // node leaves in the cycle after it is accepted.
+    // A node popped while the link register is held waits in the skid
+    // register. node_ready thus selects only which of the two feeds the link
+    // register next, and one node per cycle still leaves while it is high.
     logic [10:0]  link_index;
     logic [10:0]  link_final;
+    logic         link_valid;
+    logic         link_free;
+    logic         link_load;
     logic         link_clk;
+    logic         pop_first;
+    logic         pop_last;
+    logic         skid_first;
+    logic         skid_last;
+    logic [255:0] skid_data;
+    logic         skid_clk;
 
     assign link_final = (batch_count == 12'd1) ? 11'd0 : batch_count[10:0] - 11'd2;
+    assign pop_first  = (link_index == 11'd0);
+    assign pop_last   = (link_index == link_final);
+    assign link_load  = link_free & (skid_valid | pop);
+
+    // The pin register of the core reset closes the link two cycles before
+    // this unit sees the reset.
+    assign node_valid = link_valid & link_enable;
+    assign link_free  = !node_valid | node_ready;
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
-            node_valid <= 1'b0;
+            link_valid <= 1'b0;
+            skid_valid <= 1'b0;
             node_first <= 1'b0;
             node_last  <= 1'b0;
             link_index <= '0;
             event_node <= 1'b0;
             event_last <= 1'b0;
         end else begin
-            if (out_load) begin
-                node_valid <= pop;
-                node_first <= (link_index == 11'd0);
-                node_last  <= (link_index == link_final);
+            link_valid <= !link_free | skid_valid | pop;
+            skid_valid <= !link_free & (skid_valid | pop);
+            if (link_load) begin
+                node_first <= skid_valid ? skid_first : pop_first;
+                node_last  <= skid_valid ? skid_last : pop_last;
             end
             if (pop)
                 link_index <= (link_index == link_final) ? 11'd0 : link_index + 11'd1;
@@ -164,15 +185,31 @@ module node_output (
         end
     end
 
-    clock_gate u_link_gate (
+    clock_gate u_skid_gate (
         .clk         (core_clk),
         .enable      (pop),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+        skid_first <= pop_first;
+        skid_last  <= pop_last;
+        skid_data  <= head;
+    end
+
+    clock_gate u_link_gate (
+        .clk         (core_clk),
+        .enable      (link_load),
         .test_enable (scan_en),
         .gated_clk   (link_clk)
     );
 
     always_ff @(posedge link_clk) begin
-        node_data <= head;
+        if (skid_valid)
+            node_data <= skid_data;
+        else
+            node_data <= head;
     end
 
     // ---------------------------------------------------------------------------
@@ -182,7 +219,6 @@ module node_output (
     // A read is planned one cycle ahead: the emitter closes nothing in the
     // planning cycle, which frees the port for the read in the next cycle.
     logic [6:0]   sram_count;
-    logic [6:0]   sram_count_next;
     logic [5:0]   sram_write_address;
     logic [5:0]   sram_read_address;
     logic         sram_ce;
@@ -191,19 +227,51 @@ module node_output (
     logic [255:0] sram_wdata;
     logic         sram_data_clk;
     logic         plan;
-    logic         plan_next;
     logic         reading;
     logic         test_request;
     logic         test_phase;
-    logic         sram_hold_next;
-    logic         room_for_read;
-    logic [3:0]   queue_free_next;
 
-    assign room_for_read   = ({1'b0, queue_count_next} + {4'd0, plan} + {4'd0, reading}) < 5'd12;
-    assign sram_count_next = sram_count + {6'd0, sram_store} - {6'd0, plan_next};
-    assign plan_next       = ((sram_count + {6'd0, sram_store}) != 7'd0) & room_for_read;
-    assign sram_hold_next  = (sram_count_next != 7'd0) | plan_next | plan | reading;
-    assign queue_free_next = 4'd12 - queue_count_next;
+    // The emitter's close count settles late in the cycle, so the next state
+    // is worked out for all four counts from registers alone and the count
+    // only picks one at the end.
+    logic [6:0]   sram_count_next [4];
+    logic [3:0]   plan_next;
+    logic [3:0]   to_sram_next;
+    logic [1:0]   close_limit_next [4];
+
+    always_comb begin
+        for (int c = 0; c < 4; c++) begin
+            logic [1:0] writes;
+            logic       store;
+            logic       room_for_read;
+            logic       hold;
+            logic [3:0] free;
+
+            writes = land ? 2'd1 : (to_sram ? 2'd0 : 2'(c));
+            store  = to_sram & (c != 0);
+
+            queue_count_next[c] = queue_count + {2'd0, writes} - {3'd0, pop};
+            room_for_read       = ({1'b0, queue_count_next[c]} + {4'd0, plan} + {4'd0, reading}) < 5'd12;
+            plan_next[c]        = ((sram_count + {6'd0, store}) != 7'd0) & room_for_read;
+            sram_count_next[c]  = sram_count + {6'd0, store} - {6'd0, plan_next[c]};
+            hold                = (sram_count_next[c] != 7'd0) | plan_next[c] | plan | reading;
+            free                = 4'd12 - queue_count_next[c];
+
+            if (plan_next[c]) begin
+                to_sram_next[c]     = 1'b1;
+                close_limit_next[c] = 2'd0;
+            end else if (hold) begin
+                to_sram_next[c]     = 1'b1;
+                close_limit_next[c] = ((sram_count_next[c] + {6'd0, plan}) < 7'd64) ? 2'd1 : 2'd0;
+            end else if (free == 4'd0) begin
+                to_sram_next[c]     = 1'b1;
+                close_limit_next[c] = 2'd1;
+            end else begin
+                to_sram_next[c]     = 1'b0;
+                close_limit_next[c] = (free >= 4'd3) ? 2'd3 : free[1:0];
+            end
+        end
+    end
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -220,10 +288,12 @@ module node_output (
             test_request       <= 1'b0;
             test_phase         <= 1'b0;
         end else begin
-            sram_count <= sram_count_next;
-            plan       <= plan_next;
-            reading    <= plan;
-            land       <= reading;
+            sram_count   <= sram_count_next[close_count];
+            plan         <= plan_next[close_count];
+            reading      <= plan;
+            land         <= reading;
+            to_sram      <= to_sram_next[close_count];
+            close_limit  <= close_limit_next[close_count];
             test_request <= test_write | test_read;
             test_phase   <= test_request;
             if (sram_store)
@@ -232,20 +302,6 @@ module node_output (
                 sram_read_address <= sram_read_address + 6'd1;
             sram_ce <= sram_store | plan | test_write | test_read;
             sram_we <= sram_store | test_write;
-
-            if (plan_next) begin
-                to_sram     <= 1'b1;
-                close_limit <= 2'd0;
-            end else if (sram_hold_next) begin
-                to_sram     <= 1'b1;
-                close_limit <= ((sram_count_next + {6'd0, plan}) < 7'd64) ? 2'd1 : 2'd0;
-            end else if (queue_free_next == 4'd0) begin
-                to_sram     <= 1'b1;
-                close_limit <= 2'd1;
-            end else begin
-                to_sram     <= 1'b0;
-                close_limit <= (queue_free_next >= 4'd3) ? 2'd3 : queue_free_next[1:0];
-            end
         end
     end
 
@@ -283,7 +339,7 @@ module node_output (
 
     assign test_done    = test_phase;
     assign test_rdata   = sram_rdata;
-    assign output_empty = !node_valid & (queue_count == 4'd0) & (sram_count == 7'd0)
+    assign output_empty = !link_valid & !skid_valid & (queue_count == 4'd0) & (sram_count == 7'd0)
                         & !plan & !reading & !land;
 
 endmodule
