@@ -129,15 +129,15 @@ Phase                           Cycles   Basis
 Header and scale setup          24       three 16-step dividers in parallel
 Ingest and key generation       2,060    one primitive per cycle, pipeline fill
 Five sort passes                1,360    256 scatter cycles and 16 turnaround each
-Merge and emit, worst case      2,710    Section 5.4, at most 3 closes per cycle
-Total                           6,154    0.7% under the limit
+Merge and emit, worst case      2,711    Section 5.4, at most 3 closes per cycle
+Total                           6,155    0.7% under the limit
 ==============================  =======  ===========================================
 
 The emitter takes one cycle for each record, and one more for every three
 closes beyond the first three that the record causes. A record that closes c
 nodes thus costs at most 5/16 of a cycle per close beyond its first cycle
 (c = 16), so 2,048 records and 2,047 closes take at most
-2,048 + 2,047 x 5/16 = 2,688 cycles, plus 22 cycles of merge, bounds-store
+2,048 + 2,047 x 5/16 = 2,688 cycles, plus 23 cycles of merge, bounds-store
 and node-output latency. This bound is not reached, because a close of a full
 stack empties it and each such close needs a higher split level than the
 last. The worst pattern found by search takes 2,642 emit cycles, and a random
@@ -304,8 +304,9 @@ scan_out                 out   8       scan chain outputs
 =======================  ====  ======  =====================================================
 
 The slice has no ready on ``in_``: it takes a primitive in every cycle in
-which ``in_valid`` is high, between ``cfg_load`` and ``cfg_sort``, and holds
-at most 512. ``cfg_sort`` comes at least 16 cycles after the last
+which ``in_valid`` is high, from the cycle after ``cfg_load`` until
+``cfg_sort``, and holds at most 512. A primitive in the cycle of ``cfg_load``
+is not taken, and the top never gives one there. ``cfg_sort`` comes at least 16 cycles after the last
 ``in_valid``, so the key pipeline has drained.
 
 The run is sent after the last pass, one record per cycle in sorted order.
@@ -407,8 +408,9 @@ in the cycle of its last closes.
 5.5 Node output
 ---------------
 
-Closed nodes enter a 12-entry register queue, up to three per cycle, and the
-queue's head drives the link. A burst of 16 closes takes 6 cycles, in which the
+Closed nodes enter a 12-entry register queue, up to three per cycle. The
+queue's head moves into a link register that drives the link, with a skid
+register beside it that holds one more node when ``node_ready`` falls. A burst of 16 closes takes 6 cycles, in which the
 link takes at most 6 nodes, so with ``node_ready`` high at most 11 nodes wait
 and the queue never fills. When it cannot take a cycle's nodes because the
 link is held off, further nodes go to the ``fakeram7_64x256``, which holds up
@@ -506,7 +508,8 @@ it is high, and the acknowledge level is synchronized back.
 Resets are synchronous and active low, one per domain: ``core_rst_n``,
 ``fab_rst_n`` and ``tck_rst_n``. The handshakes all run between the core
 domain and one other, so the core reset is synchronized into the fabric and
-TCK domains, and the fabric and TCK resets into the core domain. A reset of one domain leaves the other domains running.
+TCK domains, and the fabric and TCK resets into the core domain. A reset of
+one domain leaves the other domains running.
 
 ============  ==========  ====================================================
 Reset         Minimum     Effect
@@ -521,6 +524,13 @@ tck_rst_n     160 ns      TAP to Test-Logic-Reset, IR to BYPASS, address and
 
 The minimum of 160 ns is four ``tck`` periods: two for the slowest
 synchronizer that must see the reset and two to clear the handshake behind it.
+
+The core reset is registered at the pin and reaches the core units and the
+slices through a tree of registered copies, so they enter and leave reset two
+cycles after the pin. ``prim_ready`` and ``node_valid`` are held low from the
+first cycle after the pin register, so neither link can transfer while the
+logic behind it is in reset. The data registers of the TCK domain include the
+last word read, which a TCK reset clears.
 
 A handshake is cleared on both sides when either side is in reset, so a reset
 of one side neither replays nor loses a transfer silently.
@@ -653,9 +663,10 @@ setup is judged in shift mode only, where inputs get 3,250 ps outside and
 outputs 1,250 ps, as at the slice.
 
 The node link has the smallest inside shares. ``node_valid``, ``node_first``,
-``node_last`` and ``node_data`` leave the output registers of the node output
-logic beside the east pins, and ``node_ready`` goes straight to their load
-enable.
+``node_last`` and ``node_data`` leave the link register of the node output
+beside the east pins. ``node_ready`` drives only that register's clock-gate
+enable, the valid bits and the select between the queue head and a skid
+register, which takes the next node while the link is held off.
 
 9.4 Bounds-store read
 ---------------------
@@ -703,14 +714,17 @@ Scatter offset update  an AND-OR read of the offset array by the one-hot      1,
                        compare made a stage earlier)
 Merge pick             a compare of the new head with the other three, whose  1,035
                        pairwise order is kept in flops, and the pick
-Emitter close          three chained 16-bit min and max unions                630
-Emitter stack          the stack read, the compare of 5-bit split levels      405
-                       computed a stage ahead, and the write back
+Emitter close          the unions of up to four boxes, with every pair        630
+                       compared at once so the three closes are one compare
+                       deep, read from the work and top-of-stack registers
+Emitter stack          the compare of 5-bit split levels held in a shift      405
+                       register, the pop count, and a small mux per slot
 =====================  =====================================================  ===========
 
-The two emitter rows share one cycle. The union figure of about 630 ps at SS on
-LVT is the plan's estimate, three times the 210 ps of one union, and is
-replaced by the placed figure at RTL freeze.
+The two emitter rows share one cycle. The top three stack entries have their
+own registers, and deeper entries stay in three banks by position modulo
+three, so a pop reads at most one entry per bank. At placement the worst
+emitter path has 75 ps of slack at SS with ideal clocks (run r06).
 
 9.6 Crossings
 -------------
