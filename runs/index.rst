@@ -14,4 +14,5 @@ r01    sort_slice   4e1ff6d  synthesis     -          -         -      -        
 r02    sort_slice   4e1ff6d  placement     +35.2      0         -11.3  -         -    6,095    slice RTL meets the placement target
 r03    both         f186b4c  RTL benches   -          -         -      -         -    -        batch 5,616 conflict-free cycles
 r04    bvh_builder  95d3f75  placement     -327.1     -666,284  -      -         -    7,689    emitter loop and reset fan-out to fix
+r06    bvh_builder  249251c  placement     +74.7      0         -      -         -    7,344    top RTL meets the placement target
 =====  ===========  =======  ============  =========  ========  =====  ========  ===  =======  ==========================================

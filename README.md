@@ -18,26 +18,42 @@ north edge with their pin edges facing in pairs, registers (orange) and logic
 ## Status
 
 The RTL, the reference model, both benches, the constraints and the flow
-through placement are in place at both levels. The design is not signed off:
-no level has been routed, so the whole `signoff` run has not been made.
-Open items stand in `signoff/pending`.
+through placement are in place at both levels, and both levels meet their
+placed timing target. The design is not signed off: neither level has a
+whole `signoff` run on a routed layout yet. Open items stand in
+`signoff/pending`.
 
 The table compares the targets with the measured results. Each figure names
 its run record in `runs/`.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Batch time, 2,048 primitives, conflict-free | 6,200 cycles | 5,616 (6,248 less 632 stall cycles) | `bvh_builder_tb` workload, r03 |
-| Grouped-key emitter pattern, conflict-free | 6,200 cycles | 6,034 | `bvh_builder_tb` emitter, r03 |
-| Slice placed setup at SS, scan, OCV, uncertainty in | WNS at least -59 ps | +35.2 ps, TNS 0 | r02 |
-| Top placed setup at SS | WNS at least -59 ps | see r04 | r04 |
-| SLVT instances, every netlist | 0 | 0 of 47,360 (slice netlist and placed slice) | r02 |
-| Slice cells | 22,000 planned, 44,000 ceiling | 22,623 placed | r02 |
-| Top's own cells | 16,000 planned, 32,000 ceiling | 32,340 synthesized (estimate) | r01 |
-| Utilization | 54% | slice 52.0% placed | r02 |
+| Batch time, 2,048 primitives, conflict-free | 6,200 cycles | 5,617 (6,249 less 632 stall cycles) | `bvh_builder_tb` workload, r06, 249251c |
+| Grouped-key emitter pattern, conflict-free | 6,200 cycles | 6,035 | `bvh_builder_tb` emitter, r06, 249251c |
+| Slice placed setup at SS (scan, OCV, uncertainty in, ideal clocks) | WNS at least -59 ps | +35.2 ps, TNS 0 | r02, 4e1ff6d |
+| Top placed setup at SS (same conditions) | WNS at least -59 ps | +74.7 ps, TNS 0 | r06, 249251c |
+| SLVT instances | 0 in every netlist | 0 (slice and top synthesized netlists, placed slice) | r00, r02 |
+| Slice cells | 22,000 planned, 44,000 ceiling | 22,623 placed | r02, 4e1ff6d |
+| Top's own cells | 16,000 planned, 32,000 ceiling | 39,116 synthesized, over the ceiling | r06, 249251c |
+| Utilization | 54% | slice 51.5% and top 54.2% placed, before the clock tree | r02, r06 |
+| Outline | top 1.2:1, slices square | top 397.0 by 330.5 um (1.2013:1), slice 110.97 um square | r06 |
+| Monitor keep-out | 30 by 30 um at 0.40 W, 0.55 H, clear of slices | in place, 20.6 um from the nearest slice | r06 |
+| Channels between slices | at most 12 um | 10.26 to 10.42 um | r06 |
 | Setup and hold at SS and FF, routed | no negative slack | not run | |
 | Static IR drop | 1% slice, 2% top | not run | |
 | DRC and LVS | clean | not run | |
+
+The top's own logic is 2.4 times the planned size and over the 32,000-cell
+ceiling of the limits. The sign-off size bar (1.5 times the planned 32,000)
+still holds, but the node queue, the emitter stack and the merge queues that
+the specification sizes hold most of the 10,738 flops, and no change to them
+has been made yet.
+
+Open items of the design that no check reports: two top mutants survive in
+every draw (a clock gate's test enable, which only scan mode shows, and an
+equivalent `order_valid` clear in the merge) and cost their proof time in each
+CI run, because the proof step of the mutant check is killed and its
+set-aside analysis times out.
 
 ## Layout of the repository
 
