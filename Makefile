@@ -33,8 +33,8 @@ SLICE_RESULTS   = $(SLICE_WORK)/results/asap7/sort_slice/base
 SLICE_FLOORPLAN = $(SLICE_WORK)/floorplan
 SLICE_FLOW      = $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views
-.PHONY: slice-report slice-final-report slice-image slice-signoff
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-views
+.PHONY: slice-place-views slice-report slice-final-report slice-image slice-signoff
 slice-synth: platform
 	$(SLICE_FLOW) synth
 
@@ -48,7 +48,10 @@ slice-place: slice-floorplan
 slice-cts: slice-place
 	$(SLICE_FLOW) cts
 
-slice-route: slice-cts
+slice-grt: slice-cts
+	$(SLICE_FLOW) grt
+
+slice-route: slice-grt
 	$(SLICE_FLOW) route
 
 slice-final: slice-route
@@ -62,12 +65,21 @@ slice-views: slice-final
 	        RUN_SCRIPT=$(CURDIR)/flow/sort_slice/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
+# Views of the placed slice, for the top's synthesis and placement until the
+# routed slice exists.
+slice-place-views: slice-place
+	for corner in slow fast typical; do \
+	    VIEW_SDC=$(CURDIR)/constraints/sort_slice_func.sdc VIEW_STAGE=3_place $(SLICE_FLOW) run CORNERS=$$corner \
+	        RUN_SCRIPT=$(CURDIR)/flow/sort_slice/write_views.tcl RUN_LOG_NAME_STEM=place_views_$$corner || exit 1; \
+	done
+
 slice-report:
 	REPORT_SDC=$(CURDIR)/constraints/sort_slice_func.sdc $(SLICE_FLOW) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/sort_slice/report_place.tcl RUN_LOG_NAME_STEM=report_place
 
+# The typical corner is read too: sign-off judges clock slew there.
 slice-final-report: slice-final
-	REPORT_SDC=$(CURDIR)/constraints/sort_slice_func.sdc $(SLICE_FLOW) run \
+	REPORT_SDC=$(CURDIR)/constraints/sort_slice_func.sdc $(SLICE_FLOW) run CORNERS="slow typical fast" \
 	    RUN_SCRIPT=$(CURDIR)/flow/sort_slice/report_final.tcl RUN_LOG_NAME_STEM=report_final
 
 slice-image:
@@ -79,10 +91,10 @@ slice-image:
 SLICE_SIGNOFF = build/signoff/sort_slice
 
 slice-signoff: slice-final-report
-	signoff run signoff/sort_slice.toml -j $(NUM_CORES) --out $(SLICE_SIGNOFF)
 	$(PYTHON) scripts/count_slvt.py $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.odb
 	openroad -python scripts/check_floorplan.py --level slice \
 	    --db $(SLICE_RESULTS)/6_final.odb --config $(SLICE_CONFIG)
+	signoff run signoff/sort_slice.toml -j $(NUM_CORES) --out $(SLICE_SIGNOFF)
 
 # ---------------------------------------------------------------------------
 # Top
@@ -92,9 +104,9 @@ TOP_TARGETS = top-synth top-floorplan top-place
 ifneq ($(wildcard flow/bvh_builder/flow.mk),)
 include flow/bvh_builder/flow.mk
 .PHONY: $(TOP_TARGETS)
-top-synth: platform slice-views bvh_builder-synth
-top-floorplan: platform slice-views bvh_builder-floorplan
-top-place: platform slice-views bvh_builder-place
+top-synth: platform slice-place-views bvh_builder-synth
+top-floorplan: platform slice-place-views bvh_builder-floorplan
+top-place: platform slice-place-views bvh_builder-place
 else
 .PHONY: $(TOP_TARGETS)
 $(TOP_TARGETS):
@@ -140,7 +152,7 @@ check-slice: slice-place
 early-slice: slice-place
 	signoff run signoff/sort_slice.toml --early $(SLICE_RESULTS)/3_place.odb -j 4 --out $(CI_DIR)/signoff/sort_slice.early
 
-early-top: bvh_builder-synth
+early-top: slice-place-views bvh_builder-synth
 	signoff run signoff/bvh_builder.toml --early $(BVH_BUILDER_RESULTS)/1_2_yosys.v -j 4 --out $(CI_DIR)/signoff/bvh_builder.early
 
 # The top's mutant run is the longest step, so it runs beside the rest.

@@ -28,11 +28,12 @@ export SCAN_EN_FREE    = 1
 FLOORPLAN_DIR := $(WORK_HOME)/floorplan
 -include $(FLOORPLAN_DIR)/floorplan.mk
 
-export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
-export MACRO_ROWS_HALO_X   = 1.0
-export MACRO_ROWS_HALO_Y   = 1.0
-export PDN_TCL             = $(SLICE_DIR)/pdn.tcl
-export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOORPLAN_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.0
+export POST_MACRO_PLACE_TCL = $(SLICE_DIR)/middle_gap.tcl
+export PDN_TCL              = $(SLICE_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL   = $(COMMON_DIR)/scan_replace.tcl
 
 # ---------------------------------------------------------------------------
 # Placement
@@ -47,3 +48,21 @@ export PLACE_DENSITY                 = 0.60
 
 # Eight chains through every slice register, each closed by a lockup latch.
 export SCAN_CHAINS = core_clk 8 latch
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The tree is built of BUFx12 on M4 and M5, whose wires set_rc.tcl estimates
+# on M5. Timing is repaired in POST_CTS_TCL, after the SRAM clock pins are on
+# the tree and the SDC is read again against the built tree.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export REGISTER_TREE_MACROS   = fakeram_256x64
+export CONSTRAINTS_SDC        = $(SDC_FILE)
+export PRE_CTS_TCL            = $(COMMON_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Margins in ps. The fakeram asks 50 ps of hold at every input, and sign-off
+# times hold a few ps worse than the flow's estimate.
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 10

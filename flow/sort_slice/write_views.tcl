@@ -1,0 +1,43 @@
+# ---------------------------------------------------------------------------
+# write_views.tcl : sort slice LEF and Liberty, one corner
+# ---------------------------------------------------------------------------
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# The routed views read the final database with its parasitics. Views of
+# the placed slice (VIEW_STAGE = 3_place) let the top start before the slice
+# is routed, with estimated wires.
+set stage 6_final
+if {[info exists ::env(VIEW_STAGE)]} {
+    set stage $::env(VIEW_STAGE)
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+if {$stage eq "6_final"} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+    source $::env(LAYER_PARASITICS_FILE)
+    estimate_parasitics -placement
+}
+
+# write_timing_model counts the clock port's driving cell into every arc,
+# which made the top read hold about 25 ps better than flat timing. The
+# view is written from a copy of the SDC without set_driving_cell.
+set corner $::env(CORNERS)
+set copy $::env(RESULTS_DIR)/sort_slice_views.sdc
+set source [open $::env(VIEW_SDC)]
+set target [open $copy w]
+foreach text [split [read $source] "\n"] {
+    if {![string match "set_driving_cell *" [string trim $text]]} {
+        puts $target $text
+    }
+}
+close $source
+close $target
+
+set ::clock_tree_built 1
+read_sdc $copy
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -scene $corner $::env(RESULTS_DIR)/sort_slice_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/sort_slice.lef
