@@ -14,6 +14,6 @@ r01  sort_slice   4e1ff6d     synthesis       -       -         -      -        
 r02  sort_slice   4e1ff6d     placement       +35.2   0         -11.3  -         -      6,095  slice RTL meets the placement target
 r03  both         f186b4c     RTL benches     -       -         -      -         -      -      batch 5,616 conflict-free cycles
 r04  bvh_builder  95d3f75     placement       -327.1  -666,284  -      -         -      7,689  emitter loop and reset fan-out to fix
-r05  sort_slice   see record  detailed route  +10.2   0         +2.7   0         2,699  -      route stopped, clock slew 85 ps over 60
+r05  sort_slice   0d20a84     detailed route  +10.2   0         +2.7   0         2,699  -      route stopped, clock slew 85 ps over 60
 r06  bvh_builder  249251c     placement       +74.7   0         -      -         -      7,344  top RTL meets the placement target
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================

@@ -3,7 +3,8 @@ r05: Slice Clock Tree and Routing
 ===================================
 
 The placed slice of r02 was taken on through the clock tree, global routing
-and detailed routing at six threads. The tree is built of
+and detailed routing at six threads, with the flow scripts of commit
+0d20a84. The tree is built of
 ``BUFx12_ASAP7_75t_L`` with clock wires estimated on M5. The SRAM clock pins
 are held off the tree builder and joined afterwards to the ungated leaf
 nearest to each SRAM. Timing is repaired after the tree, once the functional
