@@ -30,7 +30,7 @@ its run record in `runs/`.
 |---|---|---|---|
 | Batch time, 2,048 primitives, conflict-free | 6,200 cycles | 5,617 (6,249 less 632 stall cycles) | `bvh_builder_tb` workload, r06, 249251c |
 | Grouped-key emitter pattern, conflict-free | 6,200 cycles | 6,035 | `bvh_builder_tb` emitter, r06, 249251c |
-| Slice placed setup at SS (scan, OCV, uncertainty in, ideal clocks) | WNS at least -59 ps | +35.2 ps, TNS 0 | r02, 4e1ff6d |
+| Slice placed setup at SS (scan, OCV, uncertainty in, ideal clocks) | WNS at least -59 ps | +22.3 ps, TNS 0 | r08, 30fcbf2 |
 | Top placed setup at SS (same conditions) | WNS at least -59 ps | +74.7 ps, TNS 0 | r06, 249251c |
 | SLVT instances | 0 in every netlist | 0 (slice and top synthesized netlists, placed slice) | r00, r02 |
 | Slice cells | 22,000 planned, 44,000 ceiling | 22,623 placed | r02, 4e1ff6d |
