@@ -123,6 +123,8 @@ SLVT_NETLISTS += $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/3_place.odb $(BVH
 slvt:
 	$(PYTHON) scripts/count_slvt.py $(SLVT_NETLISTS)
 
+include flow/common/own_checks.mk
+
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
@@ -160,7 +162,7 @@ ci: model-test cases-check platform
 	mkdir -p $(CI_DIR)
 	$(MAKE) --no-print-directory bench-top > $(CI_DIR)/bench-top.log 2>&1 & top=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory bench-slice early-slice check-slice early-top slvt || status=1; \
+	$(MAKE) --no-print-directory bench-slice reset-x-slice reset-x-top early-slice check-slice scan-shift-slice early-top slvt || status=1; \
 	wait $$top || status=1; \
 	cat $(CI_DIR)/bench-top.log; \
 	exit $$status

@@ -45,3 +45,26 @@ file it stops:
 The slice-level floorplan check (``--level slice``) has been run only on a
 top database, where every item failed as it should. It has not yet run on a
 slice database.
+
+The scan shift simulation (Icarus with the kit's cell models) on a chain file
+with one flop left out of chain 3, and on a netlist with one SI pin moved to
+the net before it. Both exit 1. On the placed slice all eight chains pass
+(919 shift cycles, 31 s), and on the placed top all ten chains pass (6,114
+shift cycles, 30 minutes), chain 0 holding 1,315 top cells and four slice
+chains of 428.
+
+::
+
+    chain  3 ... 427 cells  latency 426  inversion 0  FAIL  249 of 493 bits wrong, 1 unknown, first at cycle 426, pattern found +1 cycles off and inverted
+    chain  5 ... FAIL  240 of 492 bits wrong, 0 unknown, first at cycle 427, pattern found -1 cycles off and inverted
+
+The four-state reset check (Icarus, all-X start, 160 ns resets) on a slice
+RTL copy with the reset of ``mem_ack`` removed. It exits 1. Both levels'
+RTL pass, with every control output known in all 3,403 samples after
+release. The top's check first could not run, because Icarus rejects the
+whole-array assignment of the emitter's level register, and that line is now
+written per entry.
+
+::
+
+    mem_ack        FAIL  unknown in 2 of 3403 samples, first at 160.036 ns (x)

@@ -307,7 +307,11 @@ module emitter (
             occupied <= '0;
         else
             occupied <= occupied_next;
-        level <= level_next;
+
+        // Per entry, because Icarus rejects a whole-array assignment here
+        for (int depth = 0; depth < 16; depth++) begin
+            level[depth] <= level_next[depth];
+        end
     end
 
     // Top registers
