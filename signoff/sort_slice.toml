@@ -4,6 +4,9 @@
 include = "signoff/sort_slice.limits.toml"
 design  = "designs/sort_slice.json"
 
+# The KLayout deck is slow on ASAP7, so every time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/flow/sort_slice/results/asap7/sort_slice/base/1_2_yosys.v"
 odb   = "build/flow/sort_slice/results/asap7/sort_slice/base/6_final.odb"

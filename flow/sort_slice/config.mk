@@ -66,3 +66,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # times hold a few ps worse than the flow's estimate.
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 10
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# A marker report after every iteration, so that a stall shows where it sits.
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1

@@ -19,9 +19,10 @@ north edge with their pin edges facing in pairs, registers (orange) and logic
 
 The RTL, the reference model, both benches, the constraints and the flow
 through placement are in place at both levels, and both levels meet their
-placed timing target. The design is not signed off: neither level has a
-whole `signoff` run on a routed layout yet. Open items stand in
-`signoff/pending`.
+placed timing target. The slice has been routed and has had its first whole
+`signoff` run (r07), which fails on hold, clock slew, data slew, the RTL
+proof and the record. The top has been placed but not routed. The design is
+not signed off. Open items stand in `signoff/pending`.
 
 The table compares the targets with the measured results. Each figure names
 its run record in `runs/`.
@@ -39,9 +40,12 @@ its run record in `runs/`.
 | Outline | top 1.2:1, slices square | top 397.0 by 330.5 um (1.2013:1), slice 110.97 um square | r06 |
 | Monitor keep-out | 30 by 30 um at 0.40 W, 0.55 H, clear of slices | in place, 20.6 um from the nearest slice | r06 |
 | Channels between slices | at most 12 um | 10.26 to 10.42 um | r06 |
-| Setup and hold at SS and FF, routed | no negative slack | not run | |
-| Static IR drop | 1% slice, 2% top | not run | |
-| DRC and LVS | clean | not run | |
+| Slice routed setup, `signoff` at SS | no negative slack | +40.7 ps, TNS 0 | r07, 30fcbf2 |
+| Slice routed hold, `signoff` at FF and TT | no negative slack | -12.8 ps at FF (4 endpoints), -0.2 ps at TT | r07, 30fcbf2 |
+| Slice clock slew at typical | 60 ps | 141.2 ps, 48 of 3,423 clock pins over | r07, 30fcbf2 |
+| Slice static IR drop | 1% | 0.19% at 20.5 mW | r07, 30fcbf2 |
+| Slice DRC, LVS, routing | clean | LVS clean, 0 router markers, DRC 0 judged markers on 36 of 144 windows (the rest unchecked) | r07, 30fcbf2 |
+| Top routed timing, IR, DRC and LVS | as above, top IR 2% | not run: the top is placed only | |
 
 The top's own logic is 2.4 times the planned size and over the 32,000-cell
 ceiling of the limits. The sign-off size bar (1.5 times the planned 32,000)
@@ -83,9 +87,12 @@ off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-test, case freshness, `signoff run --only lock,design,bench,mutants` of both levels, the slice flow through placement with its early run, the top's synthesis with its early run, the SLVT count |
+| `make ci` | the test command: model self-test, case freshness, `signoff run --only lock,design,bench,mutants` of both levels, the reset checks, the slice flow through placement with its early run, floorplan check and scan shift, the top's synthesis with its early run, the SLVT count |
 | `make slice-place` | slice from RTL to placement |
 | `make top-place` | top from RTL to placement, after the slice's views |
 | `make slvt` | SLVT count of every netlist built so far |
+| `make reset-x-slice`, `make reset-x-top` | four-state Icarus check that no control output is unknown after reset |
+| `make scan-shift-slice`, `make scan-shift-top` | shift a pattern through every scan chain of the level's netlist |
+| `make slice-route`, `make slice-final`, `make slice-signoff` | slice clock tree, routing, GDS and the whole sign-off run |
 
 `.ci/run` calls `make ci`.
