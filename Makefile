@@ -40,6 +40,9 @@ slice-synth: platform
 
 slice-floorplan: slice-synth
 	openroad -python flow/sort_slice/floorplan.py $(SLICE_RESULTS)/1_synth.odb $(SLICE_FLOORPLAN)
+	if [ $(SLICE_FLOORPLAN)/floorplan.mk -nt $(SLICE_RESULTS)/2_1_floorplan.odb ]; then \
+	    rm -f $(SLICE_RESULTS)/2_1_floorplan.odb; \
+	fi
 	$(SLICE_FLOW) floorplan
 
 slice-place: slice-floorplan
@@ -58,10 +61,18 @@ slice-final: slice-route
 	$(SLICE_FLOW) finish
 
 # Views for the top, one session a corner: with both corners loaded the fast
-# view takes the slow corner's clock-to-output.
+# view takes the slow corner's clock-to-output. They are written again only
+# when the routed database is newer.
+SLICE_VIEW_FILES = $(SLICE_RESULTS)/sort_slice_slow.lib
+
 slice-views: slice-final
-	for corner in slow fast typical; do \
-	    VIEW_SDC=$(CURDIR)/constraints/sort_slice_func.sdc $(SLICE_FLOW) run CORNERS=$$corner \
+	$(MAKE) --no-print-directory $(SLICE_VIEW_FILES)
+
+$(SLICE_RESULTS)/sort_slice_slow.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef \
+                                      flow/sort_slice/write_views.tcl constraints/sort_slice_func.sdc
+	for corner in fast typical slow; do \
+	    VIEW_SDC=$(CURDIR)/constraints/sort_slice_func.sdc VIEW_DIR=$(CURDIR)/$(SLICE_RESULTS) \
+	        $(SLICE_FLOW) run CORNERS=$$corner \
 	        RUN_SCRIPT=$(CURDIR)/flow/sort_slice/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
@@ -69,7 +80,8 @@ slice-views: slice-final
 # routed slice exists.
 slice-place-views: slice-place
 	for corner in slow fast typical; do \
-	    VIEW_SDC=$(CURDIR)/constraints/sort_slice_func.sdc VIEW_STAGE=3_place $(SLICE_FLOW) run CORNERS=$$corner \
+	    VIEW_SDC=$(CURDIR)/constraints/sort_slice_func.sdc VIEW_STAGE=3_place VIEW_DIR=$(CURDIR)/$(SLICE_RESULTS)/place_views \
+	        $(SLICE_FLOW) run CORNERS=$$corner \
 	        RUN_SCRIPT=$(CURDIR)/flow/sort_slice/write_views.tcl RUN_LOG_NAME_STEM=place_views_$$corner || exit 1; \
 	done
 
@@ -87,26 +99,32 @@ slice-image:
 	    openroad -no_splash -exit flow/common/layout_shapes.tcl
 	klayout -zz -r flow/common/layout_image.py -rd shapes=$(SLICE_WORK)/place.shapes -rd png=$(SLICE_WORK)/place.png
 
-# The whole sign-off run, then the checks that it does not make.
+# The whole sign-off run. It records its figures in runs/signoff.csv.
 SLICE_SIGNOFF = build/signoff/sort_slice
 
 slice-signoff: slice-final-report
-	$(PYTHON) scripts/count_slvt.py $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.odb
-	openroad -python scripts/check_floorplan.py --level slice \
-	    --db $(SLICE_RESULTS)/6_final.odb --config $(SLICE_CONFIG)
-	signoff run signoff/sort_slice.toml -j $(NUM_CORES) --out $(SLICE_SIGNOFF)
+	signoff run signoff/sort_slice.toml -j $(NUM_CORES) --record --out $(SLICE_SIGNOFF)
 
 # ---------------------------------------------------------------------------
 # Top
 # ---------------------------------------------------------------------------
-TOP_TARGETS = top-synth top-floorplan top-place
+TOP_TARGETS = top-synth top-floorplan top-place top-final top-signoff
 
+# The top reads the routed slice's views once slice-views has written them,
+# and the placed slice's before.
 ifneq ($(wildcard flow/bvh_builder/flow.mk),)
 include flow/bvh_builder/flow.mk
 .PHONY: $(TOP_TARGETS)
 top-synth: platform slice-place-views bvh_builder-synth
 top-floorplan: platform slice-place-views bvh_builder-floorplan
 top-place: platform slice-place-views bvh_builder-place
+top-final: platform slice-views
+	$(MAKE) --no-print-directory bvh_builder-final
+
+TOP_SIGNOFF = build/signoff/bvh_builder
+
+top-signoff: top-final
+	signoff run signoff/bvh_builder.toml -j $(NUM_CORES) --record --out $(TOP_SIGNOFF)
 else
 .PHONY: $(TOP_TARGETS)
 $(TOP_TARGETS):
@@ -126,6 +144,40 @@ slvt:
 include flow/common/own_checks.mk
 
 # ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+# Both levels from RTL to GDS, the sign-off command at each level, then the
+# project's own checks on the routed results. Every step runs even after a
+# failure, so that one run lists every miss.
+FINAL_NETLISTS = $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.odb \
+                 $(BVH_BUILDER_RESULTS)/1_2_yosys.v $(BVH_BUILDER_RESULTS)/6_final.v $(BVH_BUILDER_RESULTS)/6_final.odb
+
+OWN_SIGNOFF_CHECKS = slvt-final check-slice-routed check-top-routed \
+                     scan-shift-slice scan-shift-top reset-x-slice reset-x-top \
+                     flat-timing clock-report-slice clock-report-top
+
+.PHONY: signoff slvt-final check-slice-routed check-top-routed
+slvt-final:
+	$(PYTHON) scripts/count_slvt.py $(FINAL_NETLISTS)
+
+check-slice-routed:
+	TMPDIR=/tmp openroad -no_splash -threads 2 -exit -python scripts/check_floorplan.py --level slice \
+	    --stage routed --db $(SLICE_RESULTS)/6_final.odb --config $(SLICE_CONFIG)
+
+check-top-routed:
+	TMPDIR=/tmp openroad -no_splash -threads 2 -exit -python scripts/check_floorplan.py --level top \
+	    --stage routed --db $(BVH_BUILDER_RESULTS)/6_final.odb --config $(BVH_BUILDER_CONFIG)
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory slice-signoff || status=1; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
+	for check in $(OWN_SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed" >&2; status=1; }; \
+	done; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 CI_DIR = build/ci
@@ -142,10 +194,10 @@ cases-check:
 	done
 
 bench-slice:
-	signoff run signoff/sort_slice.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/signoff/sort_slice
+	signoff run signoff/sort_slice.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/signoff/sort_slice
 
 bench-top:
-	signoff run signoff/bvh_builder.toml --only lock,design,bench,mutants -j 4 --out $(CI_DIR)/signoff/bvh_builder
+	signoff run signoff/bvh_builder.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_DIR)/signoff/bvh_builder
 
 check-slice: slice-place
 	TMPDIR=/tmp openroad -no_splash -threads 2 -exit -python scripts/check_floorplan.py --level slice \

@@ -92,7 +92,8 @@
       "+test=testport",
       "+test=resets",
       "+test=random",
-      "+test=conflict"
+      "+test=conflict",
+      "+test=contention"
     ],
     "timescale": "1ns/1ps"
   },

@@ -755,12 +755,11 @@ two clocks in that mode.
 10.1 Sizing
 -----------
 
-Both outlines are sized by the floorplan scripts from the synthesized netlist.
-The core area is the placed area (standard cells, SRAMs and slices) over the
-utilization of 54%. Until the routed area is measured, the standard-cell area
-is the synthesized area plus 20%, the middle of the 16 to 24% that scan, the
-clock tree, hold buffers and repair add on this kit. The SRAM and slice areas
-are their outlines.
+The core area of each level is the placed area (standard cells, SRAMs and
+slices) over the utilization of 54%. The outlines are frozen with the RTL:
+the standard-cell area is that of the routed layout of the frozen RTL, with
+scan, the clock tree, hold buffers, repair and taps included. The SRAM and
+slice areas are their outlines.
 
 The SRAM outlines are those of the kit's LEFs, listed below.
 
@@ -779,26 +778,29 @@ The slice is square. Its core side is the square root of the core area,
 rounded up to the 0.27 um row, and the die adds four rows (1.08 um) on each
 side for the pins and the ends of the grid.
 
-The plan's estimate and the first synthesized netlist give the outlines below.
+The table below compares the plan's estimate, the first synthesized netlist
+(grown by an assumed 20%) and the frozen outline. The frozen outline comes
+from the standard-cell area at global routing of run r09, which detailed
+routing does not change, and was 55.2% of the first synthesis' core.
 
-================================  =============  ===================
-Item                              Plan           First synthesis
-================================  =============  ===================
-Standard cells                    22,000         22,787
-Routed cell area (um²)            4,000          3,576 (2,980 + 20%)
-SRAM area (um²)                   2,809          2,809
-Core area (um²)                   12,609         11,823
-Core side (um)                    112.32         108.81
-Die side (um)                     114.48         110.97
-================================  =============  ===================
+================================  =============  ===================  ===================
+Item                              Plan           First synthesis      Frozen
+================================  =============  ===================  ===================
+Standard cells                    22,000         22,787               22,793 synthesized
+Routed cell area (um²)            4,000          3,576 (2,980 + 20%)  3,726.8 (2,981.9 + 25%)
+SRAM area (um²)                   2,809          2,809                2,809
+Core area (um²)                   12,609         11,823               12,103
+Core side (um)                    112.32         108.81               110.16
+Die side (um)                     114.48         110.97               112.32
+================================  =============  ===================  ===================
 
 The four SRAMs stand in a row along the north edge of the core, flush with
 it. From the west they are SRAM 0 to 3 (Section 4.2) in orientations MY, R0,
 MY and R0, so the pin edges of SRAMs 0 and 1 face each other across a pin
 channel, and those of SRAMs 2 and 3 across another. Each buffer's two banks
 thus share one channel. A pin channel takes 40% of the width that the SRAMs
-leave free, and the middle gap takes the rest, which for the first synthesis
-gives channels of 16.74 um and a middle gap of 8.45 um.
+leave free, and the middle gap takes the rest, which for the frozen outline
+gives channels of 17.28 um and a middle gap of 8.72 um.
 
 All 426 signal pins are on the south edge, on M5. No region is fenced. The
 pins on the south edge and the SRAMs on the north edge set the direction of

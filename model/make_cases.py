@@ -280,6 +280,18 @@ def conflict_beats():
     return key_batch(interleave(per_slice), generator)
 
 
+def narrow_beats():
+    generator = random.Random(1010)
+    beats = []
+    extents = [((1000, 20000, 300), (1001, 20256, 557), 5, 0),
+               ((7, 0, 0), (207, 0, 65535), 12, 40),
+               ((65000, 100, 9000), (65002, 355, 9040), 30, 300),
+               ((0, 60000, 1234), (256, 60001, 1364), 70, 0)]
+    for minimum, maximum, count, spill in extents:
+        beats += random_batch(count, generator, spill=spill, bounds=(minimum, maximum))
+    return beats
+
+
 def small_beats():
     generator = random.Random(1009)
     beats = []
@@ -457,6 +469,7 @@ TOP_CASES = [
     ("random",   random_beats,    "random counts and bounds, zero extents, primitives outside the batch bounds"),
     ("conflict", conflict_beats,  "scatter conflicts and same-bucket pairs in every slice"),
     ("small",    small_beats,     "short batches for reset and test-port runs"),
+    ("narrow",   narrow_beats,    "short batches with extents of 0 to 257 and 65535, saturated scales"),
 ]
 
 SLICE_CASES = [

@@ -1700,6 +1700,237 @@ module bvh_builder_tb;
     endtask
 
     // -----------------------------------------------------------------------
+    // Contention run
+    // -----------------------------------------------------------------------
+    // IR scan that pauses after two bits and then shifts the other two
+    task automatic ir_scan_paused(input logic [3:0] code, output logic [3:0] captured);
+        bit tdo;
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, code[0], tdo);
+        captured[0] = tdo;
+        tap_step(1'b1, code[1], tdo);
+        captured[1] = tdo;
+
+        // Pause-IR twice, Exit2-IR, back to Shift-IR
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+
+        tap_step(1'b0, code[2], tdo);
+        captured[2] = tdo;
+        tap_step(1'b1, code[3], tdo);
+        captured[3] = tdo;
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        ir_now = code;
+    endtask
+
+    // DR scan that pauses after the first split bits and then shifts the rest
+    task automatic dr_scan_paused(input int length, input int split, input logic [33:0] value,
+                                  output logic [33:0] captured);
+        bit tdo;
+        captured = '0;
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        for (int k = 0; k < split; k++) begin
+            tap_step(k == split - 1, value[k], tdo);
+            captured[k] = tdo;
+        end
+
+        // Pause-DR twice, Exit2-DR, back to Shift-DR
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+
+        for (int k = split; k < length; k++) begin
+            tap_step(k == length - 1, value[k], tdo);
+            captured[k] = tdo;
+        end
+        tap_step(1'b1, 1'b0, tdo);
+        update_count++;
+        tap_step(1'b0, 1'b0, tdo);
+    endtask
+
+    // Capture-DR straight to Exit1-DR and Update-DR, so nothing is shifted
+    task automatic dr_update_unshifted();
+        bit tdo;
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        update_count++;
+        tap_step(1'b0, 1'b0, tdo);
+    endtask
+
+    // Capture-IR to Exit1-IR, Pause-IR, Exit2-IR and Update-IR, so the IR takes its capture value
+    task automatic ir_update_unshifted();
+        bit tdo;
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b1, 1'b0, tdo);
+        tap_step(1'b0, 1'b0, tdo);
+        ir_now = 4'b0101;
+    endtask
+
+    task automatic tap_paths_test();
+        logic [3:0]  ir_captured;
+        logic [33:0] captured;
+        logic [15:0] previous;
+        logic [15:0] first_address;
+        logic [15:0] second_address;
+
+        first_address  = {3'd2, 8'd77, 5'd19};
+        second_address = {3'd5, 8'd201, 5'd24};
+
+        // paused IR and DR scans
+        tap_logic_reset();
+        ir_scan_paused(IR_SET_ADDR, ir_captured);
+        if (ir_captured !== 4'b0101)
+            fail($sformatf("paused IR scan captured %b, expected 0101", ir_captured));
+        dr_scan_paused(16, 7, {18'b0, first_address}, captured);
+        if (captured[15:0] !== 16'h0)
+            fail($sformatf("paused SET_ADDR scan shifted out %h after TAP reset, expected 0", captured[15:0]));
+        tp_set_addr(second_address[4:0], second_address[12:5], second_address[15:13], previous);
+        if (previous !== first_address)
+            fail($sformatf("address after a paused scan is %h, expected %h", previous, first_address));
+
+        // Update-DR without a shift keeps the address
+        dr_update_unshifted();
+        tp_set_addr(first_address[4:0], first_address[12:5], first_address[15:13], previous);
+        if (previous !== second_address)
+            fail($sformatf("address after an unshifted update is %h, expected %h", previous, second_address));
+
+        // Update-IR without a shift selects BYPASS
+        ir_update_unshifted();
+        dr_scan(9, 34'h1B5, 1'b0, captured);
+        if (captured[8:0] !== 9'(34'h1B5 << 1))
+            fail($sformatf("unshifted IR update is not BYPASS: %b out for %b in", captured[8:0], 9'h1B5));
+    endtask
+
+    // A header shown at a sweep of offsets around the rise of the request for a
+    // test read of its own first bounds word. Either order is allowed, but the
+    // read returns the word from before the batch or the batch's own.
+    task automatic header_meets_request(input int b, input int offset, inout bit request_first,
+                                        inout bit header_first);
+        logic [15:0] previous;
+        logic [1:0]  status;
+        logic [31:0] word;
+        logic [31:0] stored;
+        logic [31:0] marker;
+        int          updates;
+
+        stored = beats[batch_head[b] + 1][31:0];
+        marker = ~stored;
+        tp_write(16, 0, 0, marker, "bounds word before a header meets a request");
+        tp_set_addr(16, 0, 0, previous);
+        select_ir(IR_SET_DATA);
+        updates = update_count;
+        fork
+            tp_set_data(REQ_READ, '0, 1'b0, status, word);
+            begin
+                wait (update_count == updates + 1);
+                core_cycles($rtoi(TCK_PERIOD / period_ns) + offset);
+                run_batch(b);
+            end
+        join
+        tp_wait(status, word);
+        if (status !== ST_OKAY)
+            fail($sformatf("read meeting a header at offset %0d ends with status %b", offset, status));
+        else if (word === marker)
+            request_first = 1'b1;
+        else if (word === stored)
+            header_first = 1'b1;
+        else
+            fail($sformatf("read meeting a header at offset %0d returns %h, expected %h or %h", offset,
+                           word, marker, stored));
+        check_registers($sformatf("batch %0d meeting a request at offset %0d", b, offset));
+    endtask
+
+    // A write waits behind a batch held by node_ready. node_ready rises lead
+    // core cycles before a TCK reset, so the reset lands while the write waits,
+    // while it is served or after it is done. The write may or may not take
+    // effect, and the next request is served normally.
+    task automatic tck_reset_meets_access(input int lead, inout logic [31:0] known);
+        logic [15:0] previous;
+        logic [1:0]  status;
+        logic [31:0] word;
+        logic [31:0] value;
+        logic [31:0] cancelled;
+        int          done_before;
+        bit          complete;
+
+        cancelled = 32'h7C00_0000 | 32'(lead);
+        ready_mode = 3;
+        node_ready = 1'b0;
+        done_before = batches_done;
+        send_beats(batch_head[0], batch_last[0] + 1, complete);
+        tp_set_addr(MARK_MACRO, MARK_ROW, MARK_LANE, previous);
+        tp_set_data(REQ_WRITE, cancelled, 1'b0, status, word);
+        @(negedge tck);
+        fork
+            tck_reset(RESET_MIN_NS);
+            begin
+                core_cycles(cycles_for(TCK_PERIOD, period_ns) - lead);
+                node_ready = 1'b1;
+            end
+        join
+        ready_mode = 0;
+        wait_batch_done(done_before, 200000);
+
+        tap_idle(1);
+        tp_poll(status, word);
+        if (status !== ST_OKAY || word !== 32'h0)
+            fail($sformatf("poll after a TCK reset %0d cycles after node_ready: status %b word %h", lead,
+                           status, word));
+        tp_read(MARK_MACRO, MARK_ROW, MARK_LANE, value, "word of a write cut by a TCK reset");
+        if (value !== known && value !== cancelled)
+            fail($sformatf("write cut by a TCK reset %0d cycles after node_ready left %h, expected %h or %h",
+                           lead, value, known, cancelled));
+        known = 32'h3C00_0000 | 32'(lead);
+        tp_write(MARK_MACRO, MARK_ROW, MARK_LANE, known, "write after a TCK reset");
+    endtask
+
+    task automatic contention_test();
+        logic [31:0] known;
+        bit          request_first;
+        bit          header_first;
+
+        tap_paths_test();
+
+        // small extents give saturated and zero scales
+        for (int b = 0; b < batch_total; b++)
+            run_batch(b);
+        check_registers("narrow batches");
+
+        // header and test request in the same cycle
+        request_first = 1'b0;
+        header_first  = 1'b0;
+        for (int offset = -3; offset < 3; offset++)
+            header_meets_request((offset + 3) % batch_total, offset, request_first, header_first);
+        if (!request_first || !header_first)
+            fail($sformatf("header sweep saw the request first %b and the header first %b, expected both",
+                           request_first, header_first));
+
+        // TCK reset around a waiting and a served request
+        known = 32'h0F0F_0F0F;
+        tp_write(MARK_MACRO, MARK_ROW, MARK_LANE, known, "marker word");
+        for (int lead = 2; lead < 12; lead++)
+            tck_reset_meets_access(lead, known);
+        tp_expect(MARK_MACRO, MARK_ROW, MARK_LANE, known, "write after the last TCK reset");
+        check_registers("after the TCK reset sweep");
+    endtask
+
+    // -----------------------------------------------------------------------
     // Test sequence
     // -----------------------------------------------------------------------
     initial begin
@@ -1711,6 +1942,7 @@ module bvh_builder_tb;
             "workload", "sizes", "emitter", "merge", "framing", "random", "conflict": case_name = test_name;
             "backpressure":                  case_name = "sizes";
             "regs", "testport", "resets":    case_name = "small";
+            "contention":                    case_name = "narrow";
             default: begin
                 $display("unknown test %s", test_name);
                 $display("BENCH FAIL");
@@ -1731,6 +1963,7 @@ module bvh_builder_tb;
             "regs":         regs_test();
             "testport":     testport_test();
             "resets":       resets_test();
+            "contention":   contention_test();
             "backpressure": begin
                 ready_mode = 2;
                 run_case(1'b1);

@@ -11,12 +11,15 @@ export WORK_HOME      ?= $(PROJECT_ROOT)/build/flow/bvh_builder
 # ---------------------------------------------------------------------------
 # Views of the hardened slice and the SRAMs
 # ---------------------------------------------------------------------------
-# The slice flow writes these from its placed database, one corner a view.
+# The slice flow writes these one corner a session: from the routed slice
+# into its results, or from the placed slice into place_views until the
+# routed views exist.
 SLICE_RESULTS      ?= $(PROJECT_ROOT)/build/flow/sort_slice/results/asap7/sort_slice/base
-SLICE_LEF          ?= $(SLICE_RESULTS)/sort_slice.lef
-SLICE_SLOW_LIB     ?= $(SLICE_RESULTS)/sort_slice_slow.lib
-SLICE_FAST_LIB     ?= $(SLICE_RESULTS)/sort_slice_fast.lib
-SLICE_TYPICAL_LIB  ?= $(SLICE_RESULTS)/sort_slice_typical.lib
+SLICE_VIEWS        ?= $(if $(wildcard $(SLICE_RESULTS)/sort_slice_slow.lib),$(SLICE_RESULTS),$(SLICE_RESULTS)/place_views)
+SLICE_LEF          ?= $(SLICE_VIEWS)/sort_slice.lef
+SLICE_SLOW_LIB     ?= $(SLICE_VIEWS)/sort_slice_slow.lib
+SLICE_FAST_LIB     ?= $(SLICE_VIEWS)/sort_slice_fast.lib
+SLICE_TYPICAL_LIB  ?= $(SLICE_VIEWS)/sort_slice_typical.lib
 
 SRAM_MASTERS        = fakeram_256x128 fakeram7_64x256
 SRAM_LEFS           = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
@@ -81,6 +84,34 @@ export SCAN_CHAINS                   = core_clk 8 block fab_clk 1 port tck 1 por
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The slices stay on the tree builder's macro tree, which reads their clock
+# insertion delay from the slice Liberty and so drives their clock pins
+# early. The SRAMs join the register tree after it is built, as in the slice.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list BUFx12_ASAP7_75t_L \
+                                -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
+                                -distance_between_buffers 30 -branching_point_buffers_distance 10
+export REGISTER_TREE_MACROS   = fakeram_256x128 fakeram7_64x256
+export CONSTRAINTS_SDC        = $(SDC_FILE)
+export PRE_CTS_TCL            = $(COMMON_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Margins in ps; repair aims 20% under Liberty's slew limit.
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 10
+export SLEW_MARGIN            = 20
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
+export SKIP_REPORT_METRICS = 1
 
 # ---------------------------------------------------------------------------
 # Final report

@@ -21,6 +21,7 @@ BVH_BUILDER_ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
 BVH_BUILDER_OPENROAD    = TMPDIR=/tmp openroad -no_splash -threads $(BVH_BUILDER_THREADS) -exit
 
 .PHONY: bvh_builder-synth bvh_builder-floorplan bvh_builder-place bvh_builder-check-floorplan bvh_builder-picture
+.PHONY: bvh_builder-cts bvh_builder-grt bvh_builder-route bvh_builder-final
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -51,6 +52,22 @@ bvh_builder-place: bvh_builder-floorplan
 	$(BVH_BUILDER_ORFS) place
 
 # ---------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ---------------------------------------------------------------------------
+
+bvh_builder-cts: bvh_builder-place
+	$(BVH_BUILDER_ORFS) cts
+
+bvh_builder-grt: bvh_builder-cts
+	$(BVH_BUILDER_ORFS) grt
+
+bvh_builder-route: bvh_builder-grt
+	$(BVH_BUILDER_ORFS) route
+
+bvh_builder-final: bvh_builder-route
+	$(BVH_BUILDER_ORFS) finish
+
+# ---------------------------------------------------------------------------
 # Checks and picture
 # ---------------------------------------------------------------------------
 
@@ -60,6 +77,8 @@ bvh_builder-check-floorplan:
 	$(BVH_BUILDER_OPENROAD) -python scripts/check_floorplan.py --level top \
 	  --db $(BVH_BUILDER_CHECKED) --config $(BVH_BUILDER_CONFIG)
 
+BVH_BUILDER_PICTURED   ?= $(BVH_BUILDER_RESULTS)/3_place.odb
+
 bvh_builder-picture:
 	$(BVH_BUILDER_OPENROAD) -python flow/bvh_builder/picture.py \
-	  --db $(BVH_BUILDER_RESULTS)/3_place.odb --out $(BVH_BUILDER_WORK)/bvh_builder_placed.png
+	  --db $(BVH_BUILDER_PICTURED) --out $(BVH_BUILDER_WORK)/$(basename $(notdir $(BVH_BUILDER_PICTURED))).png

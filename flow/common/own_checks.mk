@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# own_checks.mk : scan shift and reset checks beside sign-off
+# own_checks.mk : project checks beside sign-off
 # ---------------------------------------------------------------------------
 PYTHON            ?= python3
 OWN_CHECKS        ?= build/own_checks
@@ -37,3 +37,65 @@ reset-x-slice:
 
 reset-x-top:
 	$(PYTHON) scripts/reset_x_check.py top --work $(OWN_CHECKS)/reset_x_top
+
+# ---------------------------------------------------------------------------
+# Flat timing and clock insertion
+# ---------------------------------------------------------------------------
+OWN_SIGNOFF_RUNS ?= build/signoff
+OWN_PLATFORM     ?= build/platform/asap7
+OWN_STA          ?= sta -no_splash -threads 4 -exit
+
+# A sign-off run leaves its own netlist and an extraction at each corner.
+# Where it has, and is newer than the flow's database, both are used, else
+# the flow's netlist and its single extraction serve every corner.
+own_signed = $(shell cd $(OWN_SIGNOFF_RUNS)/$(1) 2> /dev/null && test -f parasitics/SS.spef -a -f parasitics/FF.spef \
+                 -a layout/final.v -nt $(CURDIR)/$(2)/6_final.odb && echo yes)
+own_netlist = $(if $(call own_signed,$(1),$(2)),$(OWN_SIGNOFF_RUNS)/$(1)/layout/final.v,$(2)/6_final.v)
+own_spef    = $(if $(call own_signed,$(1),$(2)),$(OWN_SIGNOFF_RUNS)/$(1)/parasitics/$(3).spef,$(2)/6_final.spef)
+
+OWN_TOP_NETLIST   ?= $(call own_netlist,bvh_builder,$(OWN_TOP_RESULTS))
+OWN_TOP_SPEF_SS   ?= $(call own_spef,bvh_builder,$(OWN_TOP_RESULTS),SS)
+OWN_TOP_SPEF_FF   ?= $(call own_spef,bvh_builder,$(OWN_TOP_RESULTS),FF)
+OWN_SLICE_NETLIST ?= $(call own_netlist,sort_slice,$(OWN_SLICE_RESULTS))
+OWN_SLICE_SPEF_SS ?= $(call own_spef,sort_slice,$(OWN_SLICE_RESULTS),SS)
+OWN_SLICE_SPEF_FF ?= $(call own_spef,sort_slice,$(OWN_SLICE_RESULTS),FF)
+
+OWN_TIMING_TOP = PLATFORM_DIR=$(OWN_PLATFORM) TIMING_DESIGN=bvh_builder TIMING_NETLIST=$(OWN_TOP_NETLIST) \
+                 TIMING_BLOCK=sort_slice TIMING_BLOCK_NETLIST=$(OWN_SLICE_NETLIST)
+
+# Setup and hold at both corners in both modes, one session each. Every run
+# goes ahead after a failure, so that the reports show all four.
+.PHONY: flat-timing
+flat-timing:
+	status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        if [ $$corner = slow ]; then top=$(OWN_TOP_SPEF_SS); slice=$(OWN_SLICE_SPEF_SS); \
+	        else top=$(OWN_TOP_SPEF_FF); slice=$(OWN_SLICE_SPEF_FF); fi; \
+	        $(OWN_TIMING_TOP) TIMING_MODE=$$mode TIMING_CORNER=$$corner \
+	            TIMING_SPEF=$$top TIMING_BLOCK_SPEF=$$slice \
+	            TIMING_REPORT=$(OWN_CHECKS)/flat_timing/$${mode}_$$corner.rpt \
+	            $(OWN_STA) scripts/flat_timing.tcl || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+# One session a corner, as for the flat timing.
+.PHONY: clock-report-slice clock-report-top
+clock-report-slice:
+	for corner in slow fast; do \
+	    if [ $$corner = slow ]; then spef=$(OWN_SLICE_SPEF_SS); else spef=$(OWN_SLICE_SPEF_FF); fi; \
+	    PLATFORM_DIR=$(OWN_PLATFORM) TIMING_DESIGN=sort_slice TIMING_NETLIST=$(OWN_SLICE_NETLIST) \
+	        TIMING_CORNER=$$corner TIMING_SPEF=$$spef \
+	        TIMING_REPORT=$(OWN_CHECKS)/clock_report/sort_slice_$$corner.rpt \
+	        $(OWN_STA) scripts/clock_report.tcl || exit 1; \
+	done
+
+clock-report-top:
+	for corner in slow fast; do \
+	    if [ $$corner = slow ]; then top=$(OWN_TOP_SPEF_SS); slice=$(OWN_SLICE_SPEF_SS); \
+	    else top=$(OWN_TOP_SPEF_FF); slice=$(OWN_SLICE_SPEF_FF); fi; \
+	    $(OWN_TIMING_TOP) TIMING_CORNER=$$corner TIMING_SPEF=$$top TIMING_BLOCK_SPEF=$$slice \
+	        TIMING_REPORT=$(OWN_CHECKS)/clock_report/bvh_builder_$$corner.rpt \
+	        $(OWN_STA) scripts/clock_report.tcl || exit 1; \
+	done

@@ -15,9 +15,11 @@ proc net_driver {net} {
     return NULL
 }
 
-# The clock port that reaches a net through buffers alone, or "".
+# The clock port that reaches a net through buffers alone, or "". At the top
+# the register tree is delayed to the slices' insertion delay by chains of
+# delay buffers, so a leaf can sit far more than 32 buffers from its port.
 proc ungated_root {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
+    for {set depth 0} {$depth < 1024} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
                 return [$bterm getName]
@@ -73,8 +75,13 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 # SRAM clock pins
 # ---------------------------------------------------------------------------
-# Each pin joins the ungated leaf of its old clock whose buffer is nearest,
-# so that the SRAM is clocked with the registers around it.
+# Each pin gets a buffer of its own, fed from the net that feeds the
+# nearest ungated leaf buffer of its old clock. The SRAM is then clocked
+# with the registers around it, and its 25 fF pin stays off the leaf nets,
+# where it had raised the slew to 85 ps at typical.
+set micron [$block getDbUnitsPerMicron]
+set clock_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set macro_buffers 0
 foreach entry $::detached_clock_pins {
     lassign $entry iterm root
     lassign [center [$iterm getBBox]] x y
@@ -94,11 +101,59 @@ foreach entry $::detached_clock_pins {
     if {$best eq "NULL"} {
         utl::error FLW 931 "post_cts: no ungated leaf of $root for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    utl::info FLW 932 [format "post_cts: %s/%s on %s, %.1f um from its buffer" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set leaf_input NULL
+    foreach leaf_pin [[[net_driver $best] getInst] getITerms] {
+        if {[$leaf_pin isInputSignal]} {
+            set leaf_input $leaf_pin
+        }
+    }
+    set feed [$leaf_input getNet]
+    set name clkbuf_macro_[incr macro_buffers]
+    set net [odb::dbNet_create $block clknet_macro_$macro_buffers]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $clock_buffer $name]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {$x - 2 * $micron}] $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 932 [format "post_cts: %s/%s on %s through %s, %.1f um from leaf %s" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$feed getName] $name \
+        [expr {$best_distance / double($micron)}] [[[net_driver $best] getInst] getName]]
 }
+
+# ---------------------------------------------------------------------------
+# Clock port buffers
+# ---------------------------------------------------------------------------
+# The port's driver reached the root buffer in the middle of the slice over
+# 60 um of wire (61 ps of slew at typical). A buffer beside the pin drives
+# that wire instead. It is added after the tree, which builds nothing behind
+# a net that already has a clock buffer (CTS-0105).
+set die [$block getDieArea]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set bterm [$block findBTerm [get_full_name $source]]
+        if {$bterm eq "NULL"} {
+            continue
+        }
+        lassign [center [$bterm getBBox]] x y
+        set x [expr {min(max($x, [$die xMin] + 2 * $micron), [$die xMax] - 4 * $micron)}]
+        set y [expr {min(max($y, [$die yMin] + 2 * $micron), [$die yMax] - 2 * $micron)}]
+        set port_net [$bterm getNet]
+        set net [odb::dbNet_create $block clknet_port_[$bterm getName]]
+        $net setSigType CLOCK
+        foreach load [$port_net getITerms] {
+            $load connect $net
+        }
+        set buffer [odb::dbInst_create $block $clock_buffer clkbuf_port_[$bterm getName]]
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 933 "post_cts: clock buffer beside port [$bterm getName]"
+    }
+}
+global_connect
 
 # ---------------------------------------------------------------------------
 # Constraints

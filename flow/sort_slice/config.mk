@@ -55,7 +55,14 @@ export SCAN_CHAINS = core_clk 8 latch
 # The tree is built of BUFx12 on M4 and M5, whose wires set_rc.tcl estimates
 # on M5. Timing is repaired in POST_CTS_TCL, after the SRAM clock pins are on
 # the tree and the SDC is read again against the built tree.
+# Clusters of at most 12 sinks within 20 um, and a buffer every 30 um of
+# trunk, keep every clock pin under the 60 ps slew limit at typical: the
+# stock clusters left leaf nets of 112 um in the SRAM channel (141 ps, r07).
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list BUFx12_ASAP7_75t_L \
+                                -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
+                                -distance_between_buffers 30 -branching_point_buffers_distance 10
 export REGISTER_TREE_MACROS   = fakeram_256x64
 export CONSTRAINTS_SDC        = $(SDC_FILE)
 export PRE_CTS_TCL            = $(COMMON_DIR)/pre_cts.tcl
@@ -64,8 +71,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Margins in ps. The fakeram asks 50 ps of hold at every input, and sign-off
 # times hold a few ps worse than the flow's estimate.
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 10
+
+# Repair aims 20% under Liberty's slew limit: the SRAM read-data mux, about
+# 50 um long, passed repair at global route and read 362.7 ps against 320
+# once extracted (r07).
+export SLEW_MARGIN            = 20
 
 # ---------------------------------------------------------------------------
 # Routing

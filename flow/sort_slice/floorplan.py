@@ -11,7 +11,10 @@ import odb
 # Targets
 # ---------------------------------------------------------------------------
 UTILIZATION  = 0.54   # (standard cells + SRAMs) over the core
-GROWTH       = 1.20   # routed over synthesized cell area, middle of 16 to 24%
+
+# The outline is frozen from the routed slice of the frozen RTL: standard
+# cells after the clock tree, hold repair and routing, taps included.
+ROUTED_CELL_AREA = 3726.8   # um2
 PLAN_SIDE_UM = 112.0  # the plan's first estimate, printed for comparison
 MARGIN_ROWS  = 4      # die edge to core edge, for the pins and the grid ends
 CHANNEL      = 0.40   # share of the free width in each pin channel
@@ -68,7 +71,7 @@ def main():
     row_height = site.getHeight() / micron
 
     # Outline
-    core_area = (cell_area * GROWTH + sram_area) / UTILIZATION
+    core_area = (ROUTED_CELL_AREA + sram_area) / UTILIZATION
     core_side = snap_up(math.sqrt(core_area), row_height)
     margin = MARGIN_ROWS * row_height
     die_side = core_side + 2 * margin
@@ -103,7 +106,8 @@ def main():
     report = [
         f"standard cells      {len(cells):8d}   {cell_area:10.1f} um2",
         f"SRAMs               {len(srams):8d}   {sram_area:10.1f} um2",
-        f"growth to routing   {GROWTH:8.2f}",
+        f"routed cells                   {ROUTED_CELL_AREA:10.1f} um2",
+        f"growth to routing   {ROUTED_CELL_AREA / cell_area:8.2f}",
         f"utilization         {UTILIZATION:8.2f}",
         f"core side           {core_side:8.3f} um (plan {PLAN_SIDE_UM:.0f} um)",
         f"die side            {die_side:8.3f} um",

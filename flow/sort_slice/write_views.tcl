@@ -34,10 +34,16 @@ foreach text [split [read $source] "\n"] {
 close $source
 close $target
 
-set ::clock_tree_built 1
+# The placed slice has no clock tree, and its clock port's single net to
+# every sink read 3.8 ns of latency, so its views keep the clocks ideal.
+set ::clock_tree_built [expr {$stage eq "6_final"}]
 read_sdc $copy
-set_propagated_clock [all_clocks]
+if {$stage eq "6_final"} {
+    set_propagated_clock [all_clocks]
+}
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $corner $::env(RESULTS_DIR)/sort_slice_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/sort_slice.lef
+set views $::env(VIEW_DIR)
+file mkdir $views
+write_timing_model -scene $corner $views/sort_slice_$corner.lib
+write_abstract_lef -bloat_occupied_layers $views/sort_slice.lef
