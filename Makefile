@@ -60,19 +60,37 @@ slice-route: slice-grt
 slice-final: slice-route
 	$(SLICE_FLOW) finish
 
+# The routed database is repaired once more with its extracted parasitics.
+# The result, in the eco variant, is the slice that the top and sign-off
+# read.
+SLICE_ECO = $(SLICE_WORK)/results/asap7/sort_slice/eco
+
+.PHONY: slice-eco
+slice-eco: slice-final
+	$(MAKE) --no-print-directory $(SLICE_ECO)/6_final.gds
+
+$(SLICE_ECO)/6_final.gds: $(SLICE_RESULTS)/6_final.odb flow/common/eco.tcl
+	mkdir -p $(SLICE_ECO)
+	cd $(SLICE_RESULTS) && cp 6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v scan_chains.json $(CURDIR)/$(SLICE_ECO)/
+	TMPDIR=/tmp openroad -no_splash -exit -python flow/common/long_clock_nets.py \
+	    --db $(SLICE_ECO)/6_final.odb --out $(SLICE_ECO)/long_clock_nets.txt
+	ECO_SLEW_MARGIN=20 ECO_REROUTE_ALL=1 ECO_CLOCK_NETS=$(CURDIR)/$(SLICE_ECO)/long_clock_nets.txt $(SLICE_FLOW) FLOW_VARIANT=eco run \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
 # Views for the top, one session a corner: with both corners loaded the fast
 # view takes the slow corner's clock-to-output. They are written again only
 # when the routed database is newer.
 SLICE_VIEW_FILES = $(SLICE_RESULTS)/sort_slice_slow.lib
 
-slice-views: slice-final
+slice-views: slice-eco
 	$(MAKE) --no-print-directory $(SLICE_VIEW_FILES)
 
-$(SLICE_RESULTS)/sort_slice_slow.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef \
+$(SLICE_RESULTS)/sort_slice_slow.lib: $(SLICE_ECO)/6_final.gds \
                                       flow/sort_slice/write_views.tcl constraints/sort_slice_func.sdc
 	for corner in fast typical slow; do \
 	    VIEW_SDC=$(CURDIR)/constraints/sort_slice_func.sdc VIEW_DIR=$(CURDIR)/$(SLICE_RESULTS) \
-	        $(SLICE_FLOW) run CORNERS=$$corner \
+	        $(SLICE_FLOW) FLOW_VARIANT=eco run CORNERS=$$corner \
 	        RUN_SCRIPT=$(CURDIR)/flow/sort_slice/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
@@ -102,7 +120,7 @@ slice-image:
 # The whole sign-off run. It records its figures in runs/signoff.csv.
 SLICE_SIGNOFF = build/signoff/sort_slice
 
-slice-signoff: slice-final-report
+slice-signoff: slice-views
 	signoff run signoff/sort_slice.toml -j $(NUM_CORES) --record --out $(SLICE_SIGNOFF)
 
 # ---------------------------------------------------------------------------
@@ -142,6 +160,7 @@ slvt:
 	$(PYTHON) scripts/count_slvt.py $(SLVT_NETLISTS)
 
 include flow/common/own_checks.mk
+include flow/common/gate_workload.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -149,12 +168,12 @@ include flow/common/own_checks.mk
 # Both levels from RTL to GDS, the sign-off command at each level, then the
 # project's own checks on the routed results. Every step runs even after a
 # failure, so that one run lists every miss.
-FINAL_NETLISTS = $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.odb \
+FINAL_NETLISTS = $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_ECO)/6_final.v $(SLICE_ECO)/6_final.odb \
                  $(BVH_BUILDER_RESULTS)/1_2_yosys.v $(BVH_BUILDER_RESULTS)/6_final.v $(BVH_BUILDER_RESULTS)/6_final.odb
 
 OWN_SIGNOFF_CHECKS = slvt-final check-slice-routed check-top-routed \
                      scan-shift-slice scan-shift-top reset-x-slice reset-x-top \
-                     flat-timing clock-report-slice clock-report-top
+                     flat-timing clock-report-slice clock-report-top gate-workload
 
 .PHONY: signoff slvt-final check-slice-routed check-top-routed
 slvt-final:
@@ -162,7 +181,7 @@ slvt-final:
 
 check-slice-routed:
 	TMPDIR=/tmp openroad -no_splash -threads 2 -exit -python scripts/check_floorplan.py --level slice \
-	    --stage routed --db $(SLICE_RESULTS)/6_final.odb --config $(SLICE_CONFIG)
+	    --stage routed --db $(SLICE_ECO)/6_final.odb --config $(SLICE_CONFIG)
 
 check-top-routed:
 	TMPDIR=/tmp openroad -no_splash -threads 2 -exit -python scripts/check_floorplan.py --level top \
@@ -207,7 +226,8 @@ early-slice: slice-place
 	signoff run signoff/sort_slice.toml --early $(SLICE_RESULTS)/3_place.odb -j 4 --out $(CI_DIR)/signoff/sort_slice.early
 
 early-top: slice-place-views bvh_builder-synth
-	signoff run signoff/bvh_builder.toml --early $(BVH_BUILDER_RESULTS)/1_2_yosys.v -j 4 --out $(CI_DIR)/signoff/bvh_builder.early
+	signoff run signoff/bvh_builder.toml --early $(BVH_BUILDER_RESULTS)/1_2_yosys.v -j 4 \
+	    -D slice_views=$(SLICE_RESULTS)/place_views --out $(CI_DIR)/signoff/bvh_builder.early
 
 # The top's mutant run is the longest step, so it runs beside the rest.
 ci: model-test cases-check platform

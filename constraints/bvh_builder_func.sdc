@@ -25,6 +25,13 @@ if {![info exists ::env(SCAN_EN_FREE)]} {
 } else {
     set_multicycle_path -setup 4 -from [get_ports scan_en]
     set_multicycle_path -hold  3 -from [get_ports scan_en]
+
+    # The crossing bounds below would hold scan_en to the fabric and TCK
+    # registers within one core period, which its tree across the die
+    # misses by 400 ps, and repair then works on those paths alone. The
+    # shift mode times them at the shift period, the only one at which
+    # scan_en switches.
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks {fab_clk tck}]
 }
 
 # ---------------------------------------------------------------------------

@@ -987,29 +987,43 @@ testbench's sustained workload.
 11.4 Clock structure
 --------------------
 
-``core_clk`` enters at the south edge. The top's tree drives its own registers
-and clock gates, the SRAM clock pins and the clock pins of the four slices.
-Each slice clock pin is driven earlier than the top's registers by the
-slice's own insertion delay, so the registers of the slice and of the top
-meet within 30 ps of each other in flat timing. This skew matters most at the
-slice connections of Section 9.2, whose budgets count from the mean clock
-arrival at the registers on both sides. The top is balanced to the routed
-slice's views, because the slice's latency before routing differs from the
-routed one.
+``core_clk`` enters at the south edge, where a buffer beside the pin drives
+the root of the tree. The top's tree drives its own registers and clock
+gates and the SRAM clock pins. Each slice clock pin is held off the tree
+builder and fed from that root by a buffer of its own beside the pin, with
+repeaters on the long wires, so that it arrives ahead of the top's registers
+by about the slice's own insertion delay. The registers of the slice and of
+the top then meet in flat timing. This skew matters most at the slice
+connections of Section 9.2, whose budgets count from the mean clock arrival
+at the registers on both sides. The top is built against the routed slice's
+views, because the slice's latency before routing differs from the routed
+one.
+
+The tree builder can also balance the slices itself, from the insertion
+delay in their Liberty views, but it does so with a chain of delay buffers
+ahead of the whole register tree. The top's clock gates stay on the tree
+builder's early branch, so they were clocked about 290 ps ahead of the
+registers that drive their enables, and those paths missed setup by 204 ps
+after the tree (run r10). Fed from the root, the slices leave the register
+tree and its clock gates balanced, and no path missed setup after the tree.
 
 The tree builder puts SRAMs and hardened blocks on one tree of their own,
 which would clock the SRAMs far from their registers. At both levels the
 SRAMs' clock pins are therefore disconnected before the tree is built and
-joined to the register tree afterwards, so that each SRAM is clocked with the
-registers that feed it and capture its output. ``fab_clk`` and ``tck`` enter
-at the south edge and get small trees of their own near the register file and
+joined to the register tree afterwards, each through a buffer of its own fed
+from the net that feeds the nearest leaf buffer, so that each SRAM is clocked
+with the registers that feed it and capture its output while its 25 fF clock
+pin stays off the leaf nets. Leaf clusters hold at most 12 sinks within
+20 um, and the trunk has a buffer every 30 um, to keep every clock pin under
+the 60 ps slew limit at the typical corner. ``fab_clk`` and ``tck`` enter at
+the south edge and get small trees of their own near the register file and
 the test port. Clock wires are estimated on M5. Clock gates are integrated
 clock gates behind the ``clock_gate`` wrapper, with their test enable on
 ``scan_en``.
 
-The flow currently ends at placement at both levels, so no tree has been
-built yet. The slice's insertion delay and the skew are measured on the routed
-trees and replace these figures at RTL freeze.
+The routed trees' insertion delay and skew at the registers of each level
+are reported by the project's clock report, and the figures are kept in the
+run records.
 
 11.5 Scan clocks
 ----------------

@@ -4,6 +4,9 @@
 include = "signoff/bvh_builder.limits.toml"
 design  = "designs/bvh_builder.json"
 
+[vars]
+slice_views = "build/flow/sort_slice/results/asap7/sort_slice/base"
+
 [files]
 synth = "build/flow/bvh_builder/results/asap7/bvh_builder/base/1_2_yosys.v"
 odb   = "build/flow/bvh_builder/results/asap7/bvh_builder/base/6_final.odb"
@@ -35,11 +38,13 @@ model = ["tb/models/fakeram_256x128.v"]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 
+# The routed slice's views; the early run of CI reads the placed slice's
+# (-D slice_views=.../place_views).
 [[macro]]
 name = "sort_slice"
-lef  = "build/flow/sort_slice/results/asap7/sort_slice/base/sort_slice.lef"
-gds  = "build/flow/sort_slice/results/asap7/sort_slice/base/6_final.gds"
-lib  = { slow = "build/flow/sort_slice/results/asap7/sort_slice/base/sort_slice_slow.lib", fast = "build/flow/sort_slice/results/asap7/sort_slice/base/sort_slice_fast.lib", typical = "build/flow/sort_slice/results/asap7/sort_slice/base/sort_slice_typical.lib" }
+lef  = "$slice_views/sort_slice.lef"
+gds  = "build/flow/sort_slice/results/asap7/sort_slice/eco/6_final.gds"
+lib  = { slow = "$slice_views/sort_slice_slow.lib", fast = "$slice_views/sort_slice_fast.lib", typical = "$slice_views/sort_slice_typical.lib" }
 
 # ---------------------------------------------------------------------------
 # Port budgets in scan shift

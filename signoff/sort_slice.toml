@@ -9,8 +9,8 @@ patience = 3
 
 [files]
 synth = "build/flow/sort_slice/results/asap7/sort_slice/base/1_2_yosys.v"
-odb   = "build/flow/sort_slice/results/asap7/sort_slice/base/6_final.odb"
-gds   = "build/flow/sort_slice/results/asap7/sort_slice/base/6_final.gds"
+odb   = "build/flow/sort_slice/results/asap7/sort_slice/eco/6_final.odb"
+gds   = "build/flow/sort_slice/results/asap7/sort_slice/eco/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

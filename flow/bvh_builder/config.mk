@@ -88,9 +88,13 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
-# The slices stay on the tree builder's macro tree, which reads their clock
-# insertion delay from the slice Liberty and so drives their clock pins
-# early. The SRAMs join the register tree after it is built, as in the slice.
+# The slices' clock pins are held off the tree and fed from the root by
+# buffers of their own, ahead of the top's registers by about their own
+# insertion delay. On the tree builder's macro tree they were balanced by a
+# chain of 88 delay buffers ahead of the register tree, which left every
+# clock gate 290 ps ahead of its enable registers (-204 ps after the tree).
+# The SRAMs join the register tree after it is built, as in the slice.
+export EARLY_CLOCK_MACROS     = sort_slice
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list BUFx12_ASAP7_75t_L \

@@ -30,18 +30,15 @@ BVH_BUILDER_OPENROAD    = TMPDIR=/tmp openroad -no_splash -threads $(BVH_BUILDER
 bvh_builder-synth:
 	$(BVH_BUILDER_ORFS) synth
 
-$(BVH_BUILDER_RESULTS)/1_synth.odb: bvh_builder-synth
-
-# ---------------------------------------------------------------------------
-# Floorplan
-# ---------------------------------------------------------------------------
-
-$(BVH_BUILDER_FLOORPLAN)/outline.mk: $(BVH_BUILDER_RESULTS)/1_synth.odb flow/bvh_builder/floorplan.py
+# floorplan.py rewrites a file only when its text changes. A new outline
+# must also redo the floorplan stage, which the flow judges by date alone.
+bvh_builder-floorplan: bvh_builder-synth
 	$(BVH_BUILDER_OPENROAD) -python flow/bvh_builder/floorplan.py \
 	  --db $(BVH_BUILDER_RESULTS)/1_synth.odb --out $(BVH_BUILDER_FLOORPLAN) \
 	  $(if $(BVH_BUILDER_CELL_AREA),--cell-area $(BVH_BUILDER_CELL_AREA))
-
-bvh_builder-floorplan: $(BVH_BUILDER_FLOORPLAN)/outline.mk
+	if [ $(BVH_BUILDER_FLOORPLAN)/outline.mk -nt $(BVH_BUILDER_RESULTS)/2_1_floorplan.odb ]; then \
+	  rm -f $(BVH_BUILDER_RESULTS)/2_1_floorplan.odb; \
+	fi
 	$(BVH_BUILDER_ORFS) floorplan
 
 # ---------------------------------------------------------------------------

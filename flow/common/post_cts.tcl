@@ -153,6 +153,34 @@ foreach clock [all_clocks] {
         utl::info FLW 933 "post_cts: clock buffer beside port [$bterm getName]"
     }
 }
+
+# ---------------------------------------------------------------------------
+# Block clock pins
+# ---------------------------------------------------------------------------
+# Each block's clock pin gets a buffer beside it, fed from the net behind
+# the port buffer, and the long wires from the root are then repeated.
+set early 0
+foreach entry $::early_clock_pins {
+    lassign $entry iterm root
+    set feed [$block findNet clknet_port_$root]
+    if {$feed eq "NULL"} {
+        utl::error FLW 935 "post_cts: no port buffer net for $root"
+    }
+    lassign [center [$iterm getBBox]] x y
+    set net [odb::dbNet_create $block clknet_early_[incr early]]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $clock_buffer clkbuf_early_$early]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {$x - 2 * $micron}] [expr {$y - 2 * $micron}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 936 "post_cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on clkbuf_early_$early from [$feed getName]"
+}
+if {$early > 0} {
+    estimate_parasitics -placement
+    repair_clock_nets -max_wire_length 100
+}
 global_connect
 
 # ---------------------------------------------------------------------------

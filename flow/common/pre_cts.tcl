@@ -25,3 +25,24 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 930 "pre_cts: [llength $::detached_clock_pins] macro clock pins held off the tree"
+
+# Hardened blocks are also held off the tree, and post_cts.tcl feeds their
+# clock pins from the clock root, ahead of the registers by about the
+# blocks' own insertion delay.
+set ::early_clock_pins {}
+if {[info exists ::env(EARLY_CLOCK_MACROS)]} {
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $::env(EARLY_CLOCK_MACROS) [[$inst getMaster] getName]] < 0} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[[$iterm getMTerm] getSigType] ne "CLOCK" || $net eq "NULL"} {
+                continue
+            }
+            lappend ::early_clock_pins [list $iterm [$net getName]]
+            $iterm disconnect
+        }
+    }
+    utl::info FLW 934 "pre_cts: [llength $::early_clock_pins] block clock pins held off the tree"
+}

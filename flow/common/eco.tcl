@@ -1,0 +1,171 @@
+# ---------------------------------------------------------------------------
+# eco.tcl : slew and hold repair on the routed database
+# ---------------------------------------------------------------------------
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+puts "eco: before repair"
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+report_worst_slack -min
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# Every placed cell is locked, and only new and resized cells move when they
+# are legalized.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+proc center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+remove_fillers
+set before [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -start_incremental
+
+# A clock net that detours round an SRAM gets a repeater where the detour
+# turns, under the lowest SRAM between its driver and the centre of its
+# sinks, so that neither half carries the whole detour. Below M6 no wire can
+# cross an SRAM sideways.
+set rerouted [dict create]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+    }
+}
+set listing [open $::env(ECO_CLOCK_NETS)]
+set repeaters 0
+foreach name [split [string trim [read $listing]] "\n"] {
+    if {$name eq ""} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 941 "eco: no net $name"
+    }
+    set driver NULL
+    set sinks {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        lassign [center [$iterm getBBox]] x y
+        lappend sinks $iterm
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set sink_x [expr {$sum_x / [llength $sinks]}]
+    set sink_y [expr {$sum_y / [llength $sinks]}]
+    lassign [center [$driver getBBox]] driver_x driver_y
+
+    set turn_y [expr {($driver_y + $sink_y) / 2}]
+    foreach box $macros {
+        if {[$box xMax] < min($driver_x, $sink_x) || [$box xMin] > max($driver_x, $sink_x)} {
+            continue
+        }
+        if {[$box yMin] <= max($driver_y, $sink_y) && [$box yMax] >= min($driver_y, $sink_y)} {
+            set turn_y [expr {min($turn_y, [$box yMin] - 2 * $micron)}]
+        }
+    }
+
+    set new_net [odb::dbNet_create $block clknet_eco_[incr repeaters]]
+    $new_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] clkbuf_eco_$repeaters]
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    $buffer setLocation [expr {($driver_x + $sink_x) / 2}] $turn_y
+    $buffer setPlacementStatus PLACED
+    dict set rerouted $name $net
+    utl::info FLW 942 [format "eco: repeater clkbuf_eco_%d on %s at (%.2f, %.2f)" $repeaters $name \
+        [expr {($driver_x + $sink_x) / 2.0 / $micron}] [expr {$turn_y / double($micron)}]]
+}
+close $listing
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+foreach inst $locked {
+    if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Rerouting
+# ---------------------------------------------------------------------------
+# The nets of every new, moved or resized cell lose their wires and are
+# routed again.
+set touched $rerouted
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+utl::info FLW 940 "eco: [dict size $touched] nets routed again"
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+global_route -end_incremental
+
+# Rerouting only the touched nets stopped at DRT-1231 on a scan enable pin
+# whose net was not touched, so every signal wire is routed again along the
+# guides that global routing keeps.
+if {[info exists ::env(ECO_REROUTE_ALL)]} {
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {![$net isSpecial] && $wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
