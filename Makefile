@@ -74,7 +74,7 @@ $(SLICE_ECO)/6_final.gds: $(SLICE_RESULTS)/6_final.odb flow/common/eco.tcl
 	cd $(SLICE_RESULTS) && cp 6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v scan_chains.json $(CURDIR)/$(SLICE_ECO)/
 	TMPDIR=/tmp openroad -no_splash -exit -python flow/common/long_clock_nets.py \
 	    --db $(SLICE_ECO)/6_final.odb --out $(SLICE_ECO)/long_clock_nets.txt
-	ECO_SLEW_MARGIN=20 ECO_REROUTE_ALL=1 ECO_CLOCK_NETS=$(CURDIR)/$(SLICE_ECO)/long_clock_nets.txt $(SLICE_FLOW) FLOW_VARIANT=eco run \
+	ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=8 ECO_REROUTE_ALL=1 ECO_CLOCK_NETS=$(CURDIR)/$(SLICE_ECO)/long_clock_nets.txt $(SLICE_FLOW) FLOW_VARIANT=eco run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -111,7 +111,8 @@ The table lists every finding with its severity and fix.
      - The slices start sorting in one cycle, the workload batch is a full
        2,048, and the figure subtracts the largest stall count.
      - ``bvh_builder_tb:workload``; ``bvh_builder_tb:conflict`` (each slice's
-       count against the model)
+       count against the model); ``make gate-workload`` (the workload on the
+       gate-level netlists, each slice's count against the model)
    * - R11
      - 256 groups of eight keys, each split lower than the last, close seven
        nodes at every group boundary. At two closes per cycle, merge and emit

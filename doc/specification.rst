@@ -816,32 +816,35 @@ inside every edge of the die. With core area A and margin m, the die height H
 solves (1.2 H - 2 m) (H - 2 m) = A. The core width is then rounded to
 0.432 um and the core height to 2.16 um.
 
-The first estimate is built up below.
+The table below builds up the first estimate and the frozen outline. The
+frozen outline takes the standard-cell area of the routed top of run r10
+(8,699.6 um², taps, the clock tree and 10,781 hold buffers included), which
+filled 54.96% of the core that the synthesized area plus 20% had given
+(396.14 by 330.48 um).
 
-============================================  ====================
-Item                                          Estimate
-============================================  ====================
-Four slices at 110.97 um                      49,257 um²
-Eight bounds-store SRAMs and the node SRAM    12,792 um²
-Top cells (16,000 at 0.131 um², + 20%)        2,511 um²
-Placed area                                   64,560 um²
-Core area at 54%                              119,555 um²
-Core                                          379.30 by 315.36 um
-Die                                           383.62 by 319.68 um
-============================================  ====================
+============================================  ====================  ====================
+Item                                          First estimate        Frozen
+============================================  ====================  ====================
+Four slices                                   49,257 um² (110.97)   50,463 um² (112.32)
+Eight bounds-store SRAMs and the node SRAM    12,792 um²            12,792 um²
+Top cells                                     2,511 um²             8,699.6 um²
+Placed area                                   64,560 um²            71,955 um²
+Core area at 54%                              119,555 um²           133,249 um²
+Core                                          379.30 by 315.36 um   400.46 by 332.64 um
+Die                                           383.62 by 319.68 um   404.78 by 336.96 um
+============================================  ====================  ====================
 
-The top cells are counted at the slice's synthesized average of 0.131 um² a
-cell. The slices take 76% of the placed area, so the outline follows the
-slice's size most of all. The plan's first estimate of 385 by 321 um assumed a
-112 um slice. Both outlines are fixed at RTL freeze from the routed areas, and
-the top's routed cell area is then given to its script in place of the 20%
-growth.
+The first estimate counted 16,000 top cells at the slice's synthesized
+average of 0.131 um² a cell, plus 20%. The top's own logic came out at
+39,116 cells, and the tree and hold repair then more than doubled its cell
+area. The slices still take 70% of the placed area. The frozen die is
+1.2013 times as wide as it is high.
 
 10.4 Slices and keep-out
 ------------------------
 
 The monitor keep-out is a 30 by 30 um square centred at 40% of the die's
-width and 55% of its height, at (153.45, 175.82) um for the first estimate. It
+width and 55% of its height, at (161.91, 185.33) um for the frozen outline. It
 is a hard placement blockage with routing obstructions on M1 to M4, and the
 rows under it are cut, so no cell, tap or rail is placed there. No slice or
 SRAM may overlap it.

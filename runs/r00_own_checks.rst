@@ -68,3 +68,42 @@ written per entry.
 ::
 
     mem_ack        FAIL  unknown in 2 of 3403 samples, first at 160.036 ns (x)
+
+Flat timing and the clock report
+--------------------------------
+
+``scripts/flat_timing.tcl`` and ``scripts/clock_report.tcl`` were run on the
+routed slice of r07 and on inputs broken from it. On the good inputs they
+give the sign-off run's figures within 0.3 ps (setup +40.7 ps at SS, hold
+-12.8 ps at FF on 4 endpoints, a real miss of that layout, so the flat run
+exits 1 there). Each bad input below exits 1.
+
+=============================================  ============  ==============================================================
+Input                                          Script        Message
+=============================================  ============  ==============================================================
+Netlist with one cell renamed                  both          ``1 instances have no cell after linking``
+SPEF cut in the middle of a line               flat timing   ``cannot read ... syntax error``
+SPEF cut before its 10,000th net               flat timing   ``16965 loaded drivers lack parasitics``
+Same SPEF                                      clock report  ``349 clock drivers lack parasitics``
+One port net removed from the SPEF             flat timing   ``1 loaded drivers lack parasitics: {cfg_load (unannotated)}``
+Clock tightened to 1,050 ps                    flat timing   ``setup worst slack -85.3 ps at 174 endpoints``
+Top netlist without its SPEF                   both          ``SPEF of bvh_builder ... does not exist``
+=============================================  ============  ==============================================================
+
+Gate-level workload
+-------------------
+
+``scripts/gate_workload.py`` builds the top bench on the two netlists and
+the RTL and compares batch cycles and each slice's stall count. On the top's
+synthesized netlist with a routed slice it passed (6,249 cycles as on the
+RTL, stalls 610, 610, 628 and 632 as in the model). Each bad input below
+exits 1.
+
+==============================================  ===========================================================
+Input                                           Message
+==============================================  ===========================================================
+Slice netlist with one buffer input moved       bench mismatches, STALLS0 and STALLS1 read 608 against 610
+Netlists older than the RTL                     batch cycles 6,248 against the RTL's 6,249
+Model estimate in the case file changed by one  the case files give a model estimate of 5651 cycles, the model 5650
+No top netlist                                  missing the top netlist ``.../6_final.v``
+==============================================  ===========================================================

@@ -4,6 +4,10 @@
 include = "signoff/bvh_builder.limits.toml"
 design  = "designs/bvh_builder.json"
 
+# The KLayout deck and the top's size are slow on ASAP7, so every time-out
+# is tripled.
+patience = 3
+
 [vars]
 slice_views = "build/flow/sort_slice/results/asap7/sort_slice/base"
 

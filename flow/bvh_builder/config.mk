@@ -114,7 +114,12 @@ export SLEW_MARGIN            = 20
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
-export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 1
+# Hold repair at global route, on 5,000 endpoints within the 15 ps margin,
+# inserted about two buffers a second and would have taken well over an
+# hour. Repair after the tree has the same margin, and what routing moves is
+# left to the sign-off figures and to repair on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_ARGS     = -verbose 1 -drc_report_iter_step 1
 export SKIP_REPORT_METRICS = 1
 
 # ---------------------------------------------------------------------------

@@ -18,9 +18,9 @@ UTILIZATION       = 0.54
 ASPECT            = 1.2
 CORE_MARGIN       = 2.16
 
-# Until a routed cell area is given, the synthesized area is grown by the
-# middle of the 16 to 24% that scan, the clock tree and repair add.
-CELL_GROWTH       = 0.20
+# The outline is frozen from the standard-cell area of the routed top of
+# the frozen RTL, taps, clock tree and hold buffers included.
+ROUTED_CELL_AREA  = 8699.6
 
 SLICE_MASTER      = "sort_slice"
 SLICE_COUNT       = 4
@@ -96,7 +96,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--db", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--cell-area", type=float, default=None,
-                    help="routed standard-cell area in um2, once measured")
+                    help="standard-cell area in um2 in place of the frozen one")
 args = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -136,7 +136,7 @@ stage_width, stage_height = size_of(stage)
 macro_area = sum(w * h for w, h in map(size_of, slices + banks + [stage]))
 synth_area = sum(microns(i.getMaster().getWidth()) * microns(i.getMaster().getHeight())
                  for i in block.getInsts() if not i.getMaster().isBlock())
-cell_area = args.cell_area if args.cell_area is not None else synth_area * (1 + CELL_GROWTH)
+cell_area = args.cell_area if args.cell_area is not None else ROUTED_CELL_AREA
 
 # ---------------------------------------------------------------------------
 # Outline

@@ -1,0 +1,101 @@
+=================================================
+r09: Slice on the Frozen Outline, ECO, Sign-off
+=================================================
+
+The slice was built again from its synthesized netlist with the clock tree
+of commit 8a856b0 (clusters of at most 12 sinks within 20 um, a buffer every
+30 um, a buffer of its own for each SRAM clock pin and beside the clock
+port), 20% slew margin and 15 ps hold margin in repair. Eight threads.
+
+Outline
+-------
+
+The first pass of this run, on the old 108.81 um core, read 55.20% at global
+route (3,726.8 um² of cells and taps, 2,809.0 um² of SRAMs), over the 55%
+that the floorplan check allows once routed. The RTL is frozen, so the
+outline was frozen from that cell area at 54%: a 110.16 um core and a
+112.32 um die, close to the plan's 112 um. The run was stopped in detailed
+routing and started again from the floorplan. ``floorplan.py`` now takes the
+routed cell area as a constant, and ``make`` redoes the floorplan stage when
+the outline it writes changes.
+
+======================  ============  ============
+Item                    Old outline   Frozen
+======================  ============  ============
+Core side (um)          108.81        110.16
+Utilization, global     55.20%        54.07%
+Utilization, sign-off   54.91% (r07)  54.08%
+======================  ============  ============
+
+Clock tree and routing
+----------------------
+
+The tree added 3,655 hold buffers, most of them behind the input ports, whose
+budgets leave no minimum delay outside. Setup was +11.2 ps and hold +13.6 ps
+at global route, with no overflow. Detailed routing converged in eight
+iterations and 35.5 minutes (10,320, 2,358, 2,137, 253, 52, 6, 6, 0
+markers), 177,044 um of wire.
+
+ECO
+---
+
+``make slice-eco`` repairs the routed database with its own extraction
+(``flow/common/eco.tcl``). Before it, two pins of the SRAM read-data mux were
+over the Liberty slew limit, as sign-off had found::
+
+    _28937_/C                             320.00  344.14  -24.14 (VIOLATED)
+    _28936_/Y                             320.00  336.46  -16.46 (VIOLATED)
+
+``repair_design`` with a 20% margin resized one cell and inserted 18
+buffers on 20 nets. Rerouting only the touched nets stopped with DRT-1231
+(a scan enable pin without an access point, on a net that was not
+touched), so the ECO destroys every signal wire and routes again along the
+kept guides. That took about 30 minutes and ended with no marker.
+
+The same ECO treats the clock nets that ``long_clock_nets.py`` lists: five
+leaf nets routed 54 to 109 um over boxes of 21 to 42 um, four of them
+behind the two write-data clock gates. The first version gave half of each
+net's sinks to a new buffer. Sign-off still read 128.7 ps at
+``u_buffers.wdata[60]`` (18 pins over 60 ps), and the cause is the place
+of the leaf buffers. Clusters of 20 um join flops from both sides of an
+SRAM (16.7 um wide), and the leaf buffer lands in the gap between SRAMs.
+No wire below M6 can cross an SRAM sideways, so the net runs down the gap,
+under the SRAM row and up the next channel, about 120 um. The second
+version puts a repeater under the SRAM row where the detour turns.
+
+Sign-off
+--------
+
+``signoff run signoff/sort_slice.toml -j 5 --record`` on the first ECO's
+database gave SIGNOFF FAIL. The only failure was the pending row of the data
+slew, which no longer had a failure and has been removed. Open: ``rtl`` and
+``clocks``.
+
+=====================  ==============  ==================
+Figure                 r07             r09, first ECO
+=====================  ==============  ==================
+Setup WNS, SS          +40.7 ps        +41.7 ps
+Hold WNS, FF / TT      -12.8 / -0.2    +2.4 / +15.4 ps
+Data slew over limit   7 pins          0
+Clock slew, TT         141.2 ps, 48    128.7 ps, 18 pins
+Utilization            54.91%          54.08%
+Static IR drop         0.19%           0.32%
+Router markers, DRC    0, 0            0, 0
+Power                  20.5 mW         20.5 mW
+=====================  ==============  ==================
+
+Insertion delay is 314 ps at SS and 189 ps at FF, with 76.8 ps of skew.
+LVS, routing, DRC on 36 of the 144 windows (10,550 markers in the rules
+that stock blocks break), equivalence, the benches, coverage (100% of lines
+and branches), mutants (93%), gate-level simulation and crossings pass.
+
+The ``rtl`` check did not run: its Yosys read of the RTL was killed for
+memory again. A bounded read of each unit shows the cause. In
+``slice_key_walk`` the two state-table lookups index a 288-bit and a 384-bit
+constant with a computed offset, and the read's generic technology mapping
+turns each of the 1,416 lookups into a shifter of about 6,400 gates, over
+8 GB for that unit alone. The other units read in under 100 MB. A rewrite of
+the two lookup functions as eight constant part-selects, proved equal to
+the frozen module by a Yosys equivalence run, reads the whole slice in 16 s
+at 400 MB. It is an RTL change after freeze and needs a new slice layout, so
+it has not been applied yet.
