@@ -117,6 +117,13 @@ slice-image:
 	    openroad -no_splash -exit flow/common/layout_shapes.tcl
 	klayout -zz -r flow/common/layout_image.py -rd shapes=$(SLICE_WORK)/place.shapes -rd png=$(SLICE_WORK)/place.png
 
+# The routed slice's picture in runs/ is written here.
+.PHONY: slice-routed-image
+slice-routed-image:
+	SHAPES_ODB=$(SLICE_ECO)/6_final.odb SHAPES_OUT=$(SLICE_WORK)/routed.shapes \
+	    openroad -no_splash -exit flow/common/layout_shapes.tcl
+	klayout -zz -r flow/common/layout_image.py -rd shapes=$(SLICE_WORK)/routed.shapes -rd png=runs/sort_slice_routed.png
+
 # The whole sign-off run. It records its figures in runs/signoff.csv.
 SLICE_SIGNOFF = build/signoff/sort_slice
 

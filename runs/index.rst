@@ -18,4 +18,11 @@ r05  sort_slice   0d20a84     detailed route  +10.2   0         +2.7   0        
 r06  bvh_builder  249251c     placement       +74.7   0         -      -         -      7,344  top RTL meets the placement target
 r07  sort_slice   30fcbf2     sign-off        +40.7   0         -12.8  0         0      -      routed; FAIL on hold, slews, rtl, record
 r08  sort_slice   30fcbf2     CI placement    +22.3   0         -11.0  -         -      -      clean-checkout CI passes in 19.9 minutes
+r09  sort_slice   0ad6ed7     sign-off, ECO   +40.9   0         +3.0   0         0      3,700  frozen outline; open on clock slew and rtl
+r10  bvh_builder  0ad6ed7     global route    +9.7    0         -65.3  0         -      8,700  slices fed from the clock root; top outline
+r11  both         ab87092     CI              -       -         -      -         -      -      CI with coverage passes in 13.3 minutes
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
+
+The top's WNS and hold of r10 are the flow's estimates after the clock tree,
+before routing. ``runs/signoff.csv`` is written by ``signoff run --record``
+and holds the figures of the slice's last whole run (r09, second ECO).

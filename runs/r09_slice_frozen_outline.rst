@@ -54,40 +54,63 @@ kept guides. That took about 30 minutes and ended with no marker.
 
 The same ECO treats the clock nets that ``long_clock_nets.py`` lists: five
 leaf nets routed 54 to 109 um over boxes of 21 to 42 um, four of them
-behind the two write-data clock gates. The first version gave half of each
-net's sinks to a new buffer. Sign-off still read 128.7 ps at
-``u_buffers.wdata[60]`` (18 pins over 60 ps), and the cause is the place
-of the leaf buffers. Clusters of 20 um join flops from both sides of an
-SRAM (16.7 um wide), and the leaf buffer lands in the gap between SRAMs.
-No wire below M6 can cross an SRAM sideways, so the net runs down the gap,
-under the SRAM row and up the next channel, about 120 um. The second
-version puts a repeater under the SRAM row where the detour turns.
+behind the two write-data clock gates. Clusters of 20 um join flops from
+both sides of an SRAM (16.7 um wide), and the leaf buffer lands in the gap
+between SRAMs. No wire below M6 can cross an SRAM sideways, so such a net
+runs down the gap, under the SRAM row and up the next channel, about 120 um.
+
+The ECO was run three times, each time from the routed database. The table
+gives sign-off's clock slew at TT and hold at FF after each.
+
+===========================================  ==============  ==========  ========
+ECO                                          Clock slew, TT  Pins over   Hold, FF
+===========================================  ==============  ==========  ========
+None (routed)                                132.1 ps        31          +2.4 ps
+1, half of each listed net's sinks moved     128.7 ps        18          +2.4 ps
+2, a repeater where the detour turns         100.8 ps        24          -0.5 ps
+3, as 2 with hold repair at 8 ps margin      106.1 ps        24          +3.0 ps
+===========================================  ==============  ==========  ========
+
+The repeaters cut the listed nets, but the full reroute then sent other leaf
+nets of the same clock gates round the SRAMs (116 um over a 22 by 43 um
+box). The cure belongs to the tree, whose leaf clusters must stay on one
+side of each SRAM. The third ECO's hold repair inserted 26 buffers.
 
 Sign-off
 --------
 
-``signoff run signoff/sort_slice.toml -j 5 --record`` on the first ECO's
-database gave SIGNOFF FAIL. The only failure was the pending row of the data
-slew, which no longer had a failure and has been removed. Open: ``rtl`` and
-``clocks``.
+The whole run on the first ECO's database failed only on the pending row of
+the data slew, which no longer had a failure and has been removed, and was
+open on ``rtl`` and ``clocks``. The whole run on the second ECO's database
+(recorded in ``runs/signoff.csv``) failed hold at FF by 0.48 ps on one scan
+hop behind the ``tally_clk`` repeater. The third ECO's database was run with
+every check but ``rtl`` and ``mutants``, because the top's detailed routing
+(27 GB) ran beside it and the ``rtl`` read had already pushed an earlier
+routing run out of memory. It passes every check it ran except the clock
+slew, so the slice's last figures are these.
 
 =====================  ==============  ==================
-Figure                 r07             r09, first ECO
+Figure                 r07             r09, third ECO
 =====================  ==============  ==================
-Setup WNS, SS          +40.7 ps        +41.7 ps
-Hold WNS, FF / TT      -12.8 / -0.2    +2.4 / +15.4 ps
+Setup WNS, SS          +40.7 ps        +40.9 ps
+Hold WNS, FF / TT      -12.8 / -0.2    +3.0 / +9.9 ps
 Data slew over limit   7 pins          0
-Clock slew, TT         141.2 ps, 48    128.7 ps, 18 pins
-Utilization            54.91%          54.08%
+Clock slew, TT         141.2 ps, 48    106.1 ps, 24 pins
+Utilization            54.91%          54.11%
 Static IR drop         0.19%           0.32%
 Router markers, DRC    0, 0            0, 0
 Power                  20.5 mW         20.5 mW
 =====================  ==============  ==================
 
-Insertion delay is 314 ps at SS and 189 ps at FF, with 76.8 ps of skew.
-LVS, routing, DRC on 36 of the 144 windows (10,550 markers in the rules
-that stock blocks break), equivalence, the benches, coverage (100% of lines
-and branches), mutants (93%), gate-level simulation and crossings pass.
+The clock report (``make clock-report-slice``) gives an insertion delay of
+316.7 ps mean at SS (286.4 to 373.3 ps) with 86.9 ps of skew at the 3,423
+registers, and the SRAM clock pins at 360.7 ps. LVS, routing, DRC on 36 of
+the 144 windows (10,502 markers in the rules that stock blocks break),
+equivalence, the benches, coverage (100% of lines and branches), gate-level
+simulation and crossings pass. Mutants (93%) passed in the whole runs of the
+first two ECOs. The own checks pass on the third ECO's database: floorplan
+and scan (54.11%), scan shift (8 chains, 0 bits wrong), SLVT count (0) and
+both reset checks.
 
 The ``rtl`` check did not run: its Yosys read of the RTL was killed for
 memory again. A bounded read of each unit shows the cause. In

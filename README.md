@@ -9,55 +9,79 @@ AHB-Lite on the fabric clock, and every one of the 25 SRAMs can be reached from
 a JTAG-style test port. The block is implemented on ASAP7 without SLVT cells at
 850 MHz (1.176 ns at SS, 0.63 V, 100 C).
 
-![Placed sort slice](runs/sort_slice_placed.png)
+![Routed sort slice](runs/sort_slice_routed.png)
 
-The picture shows the placed slice: the four buffer SRAMs (green) along the
-north edge with their pin edges facing in pairs, registers (orange) and logic
-(blue), and the M5 supply straps (purple).
+The picture shows the routed slice on its frozen outline: the four buffer
+SRAMs (green) along the north edge with their pin edges facing in pairs,
+registers (orange), the standard-cell rows with logic and fill (blue), and
+the M5 supply straps (purple).
 
 ## Status
 
-The RTL, the reference model, both benches, the constraints and the flow
-through placement are in place at both levels, and both levels meet their
-placed timing target. The slice has been routed and has had its first whole
-`signoff` run (r07), which fails on hold, clock slew, data slew, the RTL
-proof and the record. The top has been placed but not routed. The design is
-not signed off. Open items stand in `signoff/pending`.
+The RTL was frozen at commit 8a856b0 (the RTL itself last changed in
+00ca3f4). After freeze an RTL change needs a reason from a report, a review
+or a failing test. The outlines are frozen from the routed cell areas at 54%
+utilization: the slice is a 112.32 um square, and the top is 404.78 by
+336.96 um (1.2013:1).
+
+The slice is routed on its frozen outline, with a scripted ECO on the routed
+database (r09). Its last sign-off run (every check but `rtl` and `mutants`)
+passes all but the clock slew at the typical corner, 106.1 ps against 60 on
+24 of 3,423 clock pins. Its last whole run, on the previous ECO, was also
+open on `rtl`, whose Yosys read of the RTL runs out of memory. The top has
+its clock tree and global route on the outline before freeze, and its
+detailed routing had not finished when this status was written, so it has
+no GDS and no sign-off run yet. The design is not signed off. Every open
+item stands in `signoff/pending`.
 
 The table compares the targets with the measured results. Each figure names
-its run record in `runs/`.
+its run record in `runs/` and the commit of the scripts that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Batch time, 2,048 primitives, conflict-free | 6,200 cycles | 5,617 (6,249 less 632 stall cycles) | `bvh_builder_tb` workload, r06, 249251c |
+| Same, on the gate-level netlists | 6,200 cycles | 5,617, stalls 610, 610, 628, 632 as in the model (top synthesized, slice routed) | `gate_workload.py`, r00, ab87092 |
 | Grouped-key emitter pattern, conflict-free | 6,200 cycles | 6,035 | `bvh_builder_tb` emitter, r06, 249251c |
-| Slice placed setup at SS (scan, OCV, uncertainty in, ideal clocks) | WNS at least -59 ps | +22.3 ps, TNS 0 | r08, 30fcbf2 |
-| Top placed setup at SS (same conditions) | WNS at least -59 ps | +74.7 ps, TNS 0 | r06, 249251c |
-| SLVT instances | 0 in every netlist | 0 (slice and top synthesized netlists, placed slice) | r00, r02 |
-| Slice cells | 22,000 planned, 44,000 ceiling | 22,623 placed | r02, 4e1ff6d |
+| Coverage of lines and branches | 90% | slice 100% and 100%, top 99.77% and 99.62% | r11, ab87092 |
+| SLVT instances | 0 in every netlist | 0 (synthesized and routed slice, synthesized top) | r09, ab87092 |
+| Slice cells | 22,000 planned, 44,000 ceiling | 21,220 logic cells, 27,684 placed with taps and fill | r09, ab87092 |
 | Top's own cells | 16,000 planned, 32,000 ceiling | 39,116 synthesized, over the ceiling | r06, 249251c |
-| Utilization | 54% | slice 51.5% and top 54.2% placed, before the clock tree | r02, r06 |
-| Outline | top 1.2:1, slices square | top 397.0 by 330.5 um (1.2013:1), slice 110.97 um square | r06 |
-| Monitor keep-out | 30 by 30 um at 0.40 W, 0.55 H, clear of slices | in place, 20.6 um from the nearest slice | r06 |
-| Channels between slices | at most 12 um | 10.26 to 10.42 um | r06 |
-| Slice routed setup, `signoff` at SS | no negative slack | +40.7 ps, TNS 0 | r07, 30fcbf2 |
-| Slice routed hold, `signoff` at FF and TT | no negative slack | -12.8 ps at FF (4 endpoints), -0.2 ps at TT | r07, 30fcbf2 |
-| Slice clock slew at typical | 60 ps | 141.2 ps, 48 of 3,423 clock pins over | r07, 30fcbf2 |
-| Slice static IR drop | 1% | 0.19% at 20.5 mW | r07, 30fcbf2 |
-| Slice DRC, LVS, routing | clean | LVS clean, 0 router markers, DRC 0 judged markers on 36 of 144 windows (the rest unchecked) | r07, 30fcbf2 |
-| Top routed timing, IR, DRC and LVS | as above, top IR 2% | not run: the top is placed only | |
+| Utilization | 54% | slice 54.11% routed, top 54.96% at global route | r09, r10 |
+| Outline | top 1.2:1, slices square | slice 112.32 um square; top frozen at 404.78 by 336.96 um, r10 built at 400.46 by 334.80 um | r09, r10 |
+| Monitor keep-out | 30 by 30 um at 0.40 W, 0.55 H, clear of slices | in place, 21.2 um from the nearest slice (placed) | r10 |
+| Channels between slices | at most 12 um | 10.26 to 10.37 um | r10 |
+| Slice setup, `signoff` at SS | no negative slack | +40.9 ps func, +1,058.6 ps shift, TNS 0 | r09, 0ad6ed7 |
+| Slice hold, `signoff` at FF and TT | no negative slack | +3.0 ps at FF, +9.9 ps at TT | r09, 0ad6ed7 |
+| Slice clock slew at typical | 60 ps | 106.1 ps, 24 of 3,423 clock pins over | r09, 0ad6ed7 |
+| Slice data slew at SS | Liberty's 320 ps | within it | r09, 0ad6ed7 |
+| Slice insertion delay and skew | reported | 316.7 ps mean at SS, 86.9 ps skew at the registers | `clock_report.tcl`, r09 |
+| Slice static IR drop | 1% | 0.32% at 20.5 mW | r09, 0ad6ed7 |
+| Slice DRC, LVS, routing | clean | 0 router markers, LVS clean, DRC 0 judged markers on 36 of 144 windows (the rest unchecked) | r09, 0ad6ed7 |
+| Top after the clock tree (flow's estimate) | no negative slack | setup +9.7 ps, hold -65.3 ps | r10 |
+| Top routed timing, IR, DRC and LVS | as above, top IR 2% | not run: detailed routing had not finished | r10 |
 
 The top's own logic is 2.4 times the planned size and over the 32,000-cell
 ceiling of the limits. The sign-off size bar (1.5 times the planned 32,000)
 still holds, but the node queue, the emitter stack and the merge queues that
 the specification sizes hold most of the 10,738 flops, and no change to them
-has been made yet.
+has been made. Hold repair after the top's tree added 10,781 buffers, so its
+routed cell area is 2.9 times the plan's estimate.
 
-Open items of the design that no check reports: two top mutants survive in
-every draw (a clock gate's test enable, which only scan mode shows, and an
-equivalent `order_valid` clear in the merge) and cost their proof time in each
-CI run, because the proof step of the mutant check is killed and its
-set-aside analysis times out.
+Open items of the design that no check reports:
+
+- Two top mutants survive in every draw: a clock gate's test enable, which
+  only scan mode shows, and an `order_valid` clear in the merge whose
+  condition can never be true (a slice sends one record for every cycle of
+  `run_ready`, so the queue still holds two records when it is tested).
+- The slice's clock slew cannot be fixed by repair on the routed database:
+  the leaf clusters have to stay on one side of each SRAM when the tree is
+  built. The ECO's repeaters took it from 132 to 106 ps.
+- The gate-level workload check starts every flop at zero, because the top
+  bench checks `prim_ready` and `node_valid` at the first clock edge, before
+  the synchronous reset has acted. A four-state start would read X there.
+- Sign-off reads the slice's hold at FF at +3.0 ps. Flat timing of the whole
+  design is 4 to 6 ps worse inside a block on this kit, so the top's flat
+  run may show hold misses inside the slices.
 
 ## Layout of the repository
 
@@ -70,7 +94,7 @@ set-aside analysis times out.
 | `tests/cases/` | bench cases generated by `model/make_cases.py`, and a bad netlist for the SLVT check |
 | `constraints/` | SDC of both levels, one file per mode |
 | `flow/` | ORFS configurations, floorplan generators, power grids, scan scripts |
-| `scripts/` | technology setup, SLVT count, floorplan check |
+| `scripts/` | technology setup, SLVT count, floorplan check, scan shift, reset check, flat timing, clock report, gate-level workload |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `designs/` | design descriptions read by `signoff` |
 | `runs/` | run table, run records, pictures |
@@ -87,12 +111,17 @@ off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model self-test, case freshness, `signoff run --only lock,design,bench,mutants` of both levels, the reset checks, the slice flow through placement with its early run, floorplan check and scan shift, the top's synthesis with its early run, the SLVT count |
-| `make slice-place` | slice from RTL to placement |
-| `make top-place` | top from RTL to placement, after the slice's views |
-| `make slvt` | SLVT count of every netlist built so far |
+| `make ci` | the test command: model self-test, case freshness, `signoff run --only lock,design,bench,mutants,coverage` of both levels, the reset checks, the slice flow through placement with its early run, floorplan check and scan shift, the top's synthesis with its early run, the SLVT count |
+| `make signoff` | both levels from RTL to GDS with the slice's ECO, the whole `signoff` run of each level, then the own checks: SLVT count of every final netlist, floorplan checks of both routed layouts, scan shift and reset checks of both levels, flat timing, clock report and the gate-level workload |
+| `make slice-place`, `make slice-final`, `make slice-eco`, `make slice-views` | slice to placement, to GDS, the ECO on the routed slice, and the views for the top |
+| `make slice-signoff`, `make top-signoff` | the whole `signoff` run of one level, recorded in `runs/signoff.csv` |
+| `make top-place`, `make top-final` | top to placement, and to GDS after the routed slice's views |
+| `make slvt`, `make slvt-final` | SLVT count of the netlists built so far, and of every final netlist |
+| `make check-slice-routed`, `make check-top-routed` | floorplan, pin, layer and scan checks of a routed layout |
 | `make reset-x-slice`, `make reset-x-top` | four-state Icarus check that no control output is unknown after reset |
 | `make scan-shift-slice`, `make scan-shift-top` | shift a pattern through every scan chain of the level's netlist |
-| `make slice-route`, `make slice-final`, `make slice-signoff` | slice clock tree, routing, GDS and the whole sign-off run |
+| `make flat-timing` | setup and hold of the top with the slices flat, both modes, SS and FF |
+| `make clock-report-slice`, `make clock-report-top` | insertion delay and skew at the registers of each level |
+| `make gate-workload` | the workload batch on the gate-level netlists against the RTL and the model |
 
 `.ci/run` calls `make ci`.
