@@ -144,9 +144,9 @@ GPU to the L2 write port.
 5. Outline, Pins and Keep-Out
 =============================
 
-The builder's outline is 1.2 times as wide as it is high. The first estimate
-is 383.62 by 319.68 um, and the outline is fixed at RTL freeze from the routed
-area. The delivered LEF gives the final outline. The primitive link's pins are
+The builder's outline is 1.2 times as wide as it is high. It was frozen with
+the RTL at 404.78 by 336.96 um, from the routed cell area at 54%
+utilization. The delivered LEF gives the final outline. The primitive link's pins are
 on the west edge, the node link's on the east edge, and AHB-Lite, the test
 port, scan, clocks and resets on the south edge.
 
@@ -158,7 +158,7 @@ Item                          Value
 ============================  ===================================================
 Size                          30 by 30 um
 Centre                        40% of the builder's width, 55% of its height
-First estimate                (138.45, 160.82) to (168.45, 190.82) um
+Frozen outline                (146.91, 170.33) to (176.91, 200.33) um
 Blocked                       placement, and routing on M1 to M4
 Crossing it                   the builder's signals on M5 to M7 and its power
                               grid on M5 to M9
@@ -247,6 +247,8 @@ tool must read the delivered netlist for the chain order and lengths.
 
 The builder is not signed off yet. The README gives the targets of each level
 against the measured results, and ``signoff/pending`` lists every open item
-with its figure. The outline, the keep-out coordinates and the insertion
-delays in these notes are the plan's estimates until RTL freeze, and the
-delivered LEF and Liberty replace them.
+with its figure. The RTL is frozen, and so are the outlines: the top's die is
+404.78 by 336.96 um and each slice is 112.32 um square. The routed top has
+not been delivered yet, so its LEF, Liberty and insertion delay are still to
+come. Inside a slice the clock reaches the registers 316.7 ps after its pin
+at SS, with 86.9 ps of skew.

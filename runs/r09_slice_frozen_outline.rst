@@ -110,7 +110,16 @@ equivalence, the benches, coverage (100% of lines and branches), gate-level
 simulation and crossings pass. Mutants (93%) passed in the whole runs of the
 first two ECOs. The own checks pass on the third ECO's database: floorplan
 and scan (54.11%), scan shift (8 chains, 0 bits wrong), SLVT count (0) and
-both reset checks.
+both reset checks. The gate-level workload, with this slice netlist under
+the top's synthesized netlist, passes::
+
+    figure              gate     rtl   model
+    batch cycles        6249    6249       -  PASS
+    slice 0 stalls       610     610     610  PASS
+    slice 1 stalls       610     610     610  PASS
+    slice 2 stalls       628     628     628  PASS
+    slice 3 stalls       632     632     632  PASS
+    conflict-free batch time 5617 cycles, model estimate 5650
 
 The ``rtl`` check did not run: its Yosys read of the RTL was killed for
 memory again. A bounded read of each unit shows the cause. In

@@ -40,7 +40,7 @@ its run record in `runs/` and the commit of the scripts that made it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Batch time, 2,048 primitives, conflict-free | 6,200 cycles | 5,617 (6,249 less 632 stall cycles) | `bvh_builder_tb` workload, r06, 249251c |
-| Same, on the gate-level netlists | 6,200 cycles | 5,617, stalls 610, 610, 628, 632 as in the model (top synthesized, slice routed) | `gate_workload.py`, r00, ab87092 |
+| Same, on the gate-level netlists | 6,200 cycles | 5,617 (6,249 less 632), stalls 610, 610, 628, 632 as in the RTL and the model (top synthesized, slice routed after its ECO) | `make gate-workload`, r09, b6d806b |
 | Grouped-key emitter pattern, conflict-free | 6,200 cycles | 6,035 | `bvh_builder_tb` emitter, r06, 249251c |
 | Coverage of lines and branches | 90% | slice 100% and 100%, top 99.77% and 99.62% | r11, ab87092 |
 | SLVT instances | 0 in every netlist | 0 (synthesized and routed slice, synthesized top) | r09, ab87092 |
