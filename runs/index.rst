@@ -21,6 +21,7 @@ r08  sort_slice   30fcbf2     CI placement    +22.3   0         -11.0  -        
 r09  sort_slice   0ad6ed7     sign-off, ECO   +40.9   0         +3.0   0         0      3,700  frozen outline; open on clock slew and rtl
 r10  bvh_builder  0ad6ed7     global route    +9.7    0         -65.3  0         -      8,700  slices fed from the clock root; top outline
 r11  both         ab87092     CI              -       -         -      -         -      -      CI with coverage passes in 13.3 minutes
+r12  both         f1c1639     CI              -       -         -      -         -      -      CI passes; beside it the top's routing is killed
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
 
 The top's WNS and hold of r10 are the flow's estimates after the clock tree,

@@ -48,10 +48,16 @@ Global and detailed routing
 Global routing had no overflow (10.2% of the resources used). Hold repair
 at global route found 4,997 endpoints within the 15 ps margin and inserted
 about two buffers a second, so it was stopped after 30 minutes and global
-routing was run again without repair (``SKIP_INCREMENTAL_REPAIR``). The
-first detailed routing was killed by the kernel for memory 21 minutes in,
-at 27 GB, while the slice's sign-off run read the RTL beside it, and it was
-started again alone.
+routing was run again without repair (``SKIP_INCREMENTAL_REPAIR``).
+
+Detailed routing was killed by the kernel for memory twice. The first run
+stopped 21 minutes in, at 27 GB, while the slice's sign-off run read the
+RTL beside it. The second stopped 58 minutes in, at 28.8 GB, in its fourth
+iteration (19,828, 3,053 and 2,229 markers after the first three), when a
+clean-checkout CI run started beside it and its mutant proofs grew to 20 GB
+in Yosys. The top therefore has no routed database, GDS or sign-off run
+yet. Its detailed routing needs the machine to itself: about 29 GB of the
+48, and over an hour on ten threads.
 
 Cell area and outline
 ---------------------

@@ -29,9 +29,9 @@ database (r09). Its last sign-off run (every check but `rtl` and `mutants`)
 passes all but the clock slew at the typical corner, 106.1 ps against 60 on
 24 of 3,423 clock pins. Its last whole run, on the previous ECO, was also
 open on `rtl`, whose Yosys read of the RTL runs out of memory. The top has
-its clock tree and global route on the outline before freeze, and its
-detailed routing had not finished when this status was written, so it has
-no GDS and no sign-off run yet. The design is not signed off. Every open
+its clock tree and global route on the outline before freeze. Its detailed
+routing (29 GB, over an hour) was killed for memory twice by runs beside
+it, so it has no GDS and no sign-off run yet. The design is not signed off. Every open
 item stands in `signoff/pending`.
 
 The table compares the targets with the measured results. Each figure names
@@ -58,7 +58,7 @@ its run record in `runs/` and the commit of the scripts that made it.
 | Slice static IR drop | 1% | 0.32% at 20.5 mW | r09, 0ad6ed7 |
 | Slice DRC, LVS, routing | clean | 0 router markers, LVS clean, DRC 0 judged markers on 36 of 144 windows (the rest unchecked) | r09, 0ad6ed7 |
 | Top after the clock tree (flow's estimate) | no negative slack | setup +9.7 ps, hold -65.3 ps | r10 |
-| Top routed timing, IR, DRC and LVS | as above, top IR 2% | not run: detailed routing had not finished | r10 |
+| Top routed timing, IR, DRC and LVS | as above, top IR 2% | not run: detailed routing was killed for memory twice | r10 |
 
 The top's own logic is 2.4 times the planned size and over the 32,000-cell
 ceiling of the limits. The sign-off size bar (1.5 times the planned 32,000)
