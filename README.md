@@ -27,12 +27,13 @@ utilization: the slice is a 112.32 um square, and the top is 404.78 by
 The slice is routed on its frozen outline, with a scripted ECO on the routed
 database (r09). Its last sign-off run (every check but `rtl` and `mutants`)
 passes all but the clock slew at the typical corner, 106.1 ps against 60 on
-24 of 3,423 clock pins. Its last whole run, on the previous ECO, was also
-open on `rtl`, whose Yosys read of the RTL runs out of memory. The top has
-its clock tree and global route on the outline before freeze. Its detailed
-routing (29 GB, over an hour) was killed for memory twice by runs beside
-it, so it has no GDS and no sign-off run yet. The design is not signed off. Every open
-item stands in `signoff/pending`.
+24 of 3,423 clock pins. Its last whole run, on the previous ECO, failed hold
+at FF by 0.5 ps and was open on the clock slew and on `rtl`, whose Yosys
+read of the RTL runs out of memory. The top has its clock tree and global
+route on the outline before freeze. Its detailed routing (29 GB, over an
+hour) was killed for memory twice by runs beside it, so it has no GDS and
+no sign-off run yet. The design is not signed off. Every open item stands
+in `signoff/pending`.
 
 The table compares the targets with the measured results. Each figure names
 its run record in `runs/` and the commit of the scripts that made it.
