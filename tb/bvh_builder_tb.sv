@@ -382,6 +382,7 @@ module bvh_builder_tb;
     bit           enable_clear   = 1'b0;
     bit           stop_at_last   = 1'b0;
     int           nodes_seen     = 0;
+    bit           scan_shift     = 1'b0;
 
     // per-batch results and the expected register state
     int           batches_done    = 0;
@@ -404,21 +405,24 @@ module bvh_builder_tb;
     always @(posedge core_clk) begin
         cycle++;
 
-        // outputs once reset has acted
-        if (!core_rst_prev) begin
-            if (prim_ready !== 1'b0)
-                fail("prim_ready high while the core is in reset");
-            if (node_valid !== 1'b0)
-                fail("node_valid high while the core is in reset");
-        end else if (pin_core_rst_n) begin
-            if (hold_ready_low && prim_ready !== 1'b0)
-                fail($sformatf("prim_ready high before the last node of batch %0d", active_batch));
-            if (setup_left > 0 && prim_ready !== 1'b0)
-                fail("prim_ready high in the first cycles of the scale setup");
-            if (enable_clear && ingest_state == 0 && prim_ready !== 1'b0)
-                fail("prim_ready high for a header while CTRL.ENABLE is clear");
-            if (node_pending && (node_valid !== 1'b1 || {node_first, node_last, node_data} !== node_held))
-                fail("node_valid or node bits changed before the node was accepted");
+        // Outputs once reset has acted. A scan shift moves every register, so
+        // these checks wait for the resets that follow it.
+        if (!scan_shift) begin
+            if (!core_rst_prev) begin
+                if (prim_ready !== 1'b0)
+                    fail("prim_ready high while the core is in reset");
+                if (node_valid !== 1'b0)
+                    fail("node_valid high while the core is in reset");
+            end else if (pin_core_rst_n) begin
+                if (hold_ready_low && prim_ready !== 1'b0)
+                    fail($sformatf("prim_ready high before the last node of batch %0d", active_batch));
+                if (setup_left > 0 && prim_ready !== 1'b0)
+                    fail("prim_ready high in the first cycles of the scale setup");
+                if (enable_clear && ingest_state == 0 && prim_ready !== 1'b0)
+                    fail("prim_ready high for a header while CTRL.ENABLE is clear");
+                if (node_pending && (node_valid !== 1'b1 || {node_first, node_last, node_data} !== node_held))
+                    fail("node_valid or node bits changed before the node was accepted");
+            end
         end
 
         if (!pin_core_rst_n) begin
@@ -1931,6 +1935,70 @@ module bvh_builder_tb;
     endtask
 
     // -----------------------------------------------------------------------
+    // Scan run
+    // -----------------------------------------------------------------------
+    // scan_en opens every clock gate. Without chains (RTL and the synthesized
+    // netlist) the BATCHES, NODES and REJECTS counters then count once per
+    // cycle, because each adds one on every edge of its gated clock. After
+    // scan insertion the same cycles shift the chains instead, and the
+    // counters are not judged. Each half of the window is several times the
+    // length of the fabric chain, so its ones and zeros reach scan_out[8].
+    localparam int SCAN_CYCLES = 1024;
+
+    task automatic scan_test();
+        logic [31:0] value;
+        bit          error;
+        bit          chains_seen;
+
+        run_batch(0);
+        check_registers("before scan_en");
+
+        // scan_en high for SCAN_CYCLES core cycles, link held off
+        ready_mode  = 3;
+        node_ready  = 1'b0;
+        scan_shift  = 1'b1;
+        chains_seen = 1'b0;
+        scan_in     = '1;
+        @(posedge core_clk);
+        scan_en = 1'b1;
+        for (int k = 0; k < SCAN_CYCLES; k++) begin
+            @(posedge core_clk);
+            if (k == SCAN_CYCLES / 2)
+                scan_in = '0;
+            if (scan_out !== 10'd0)
+                chains_seen = 1'b1;
+        end
+        scan_en = 1'b0;
+        scan_in = '0;
+        core_cycles(4);
+
+        if (chains_seen) begin
+            $display("scan_out moved with scan_en high: chains stitched, counters not judged");
+        end else begin
+            reg_expect(REG_BATCHES, expect_batches + SCAN_CYCLES, "BATCHES after scan_en");
+            reg_expect(REG_NODES, expect_nodes + SCAN_CYCLES, "NODES after scan_en");
+            reg_expect(REG_REJECTS, expect_rejects + SCAN_CYCLES, "REJECTS after scan_en");
+            ahb_read(REG_BATCH_CYCLES, value, error);
+            if (error || value < expect_cycles + SCAN_CYCLES)
+                fail($sformatf("BATCH_CYCLES after scan_en reads %0d, expected at least %0d", value,
+                               expect_cycles + SCAN_CYCLES));
+            for (int s = 0; s < 4; s++)
+                reg_expect(REG_STALLS0 + 8'(4*s), expect_stalls[s], "STALLS after scan_en");
+        end
+
+        // every domain reset after scan, then a batch and a test access
+        all_resets(RESET_MIN_NS);
+        scan_shift = 1'b0;
+        ready_mode = 0;
+        #(20.0);
+        tap_logic_reset();
+        run_batch(1);
+        check_registers("batch after scan_en");
+        tp_write(24, 3, 2, 32'h5CA0_0003, "node SRAM after scan_en");
+        tp_expect(24, 3, 2, 32'h5CA0_0003, "node SRAM after scan_en");
+    endtask
+
+    // -----------------------------------------------------------------------
     // Test sequence
     // -----------------------------------------------------------------------
     initial begin
@@ -1941,7 +2009,8 @@ module bvh_builder_tb;
         case (test_name)
             "workload", "sizes", "emitter", "merge", "framing", "random", "conflict": case_name = test_name;
             "backpressure":                  case_name = "sizes";
-            "regs", "testport", "resets":    case_name = "small";
+            "regs", "testport", "resets",
+            "scan":                          case_name = "small";
             "contention":                    case_name = "narrow";
             default: begin
                 $display("unknown test %s", test_name);
@@ -1960,7 +2029,11 @@ module bvh_builder_tb;
             "workload":     workload_test();
             "emitter":      emitter_test();
             "framing":      framing_test();
-            "regs":         regs_test();
+            "regs": begin
+                regs_test();
+                scan_test();
+            end
+            "scan":         scan_test();
             "testport":     testport_test();
             "resets":       resets_test();
             "contention":   contention_test();

@@ -29,6 +29,10 @@ export ADDITIONAL_LEFS = $(SLICE_LEF) $(SRAM_LEFS)
 export ADDITIONAL_LIBS = $(SLICE_SLOW_LIB) $(SRAM_LIBS)
 export GDS_ALLOW_EMPTY = fakeram.*
 
+# The repaired slice's layout goes into the top's GDS.
+SLICE_GDS          ?= $(PROJECT_ROOT)/build/flow/sort_slice/results/asap7/sort_slice/eco/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
@@ -108,6 +112,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # Margins in ps; repair aims 20% under Liberty's slew limit.
 export HOLD_SLACK_MARGIN      = 15
+export HOLD_DELAY_CELLS       = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export HOLD_BUFFER_PERCENT    = 30
 export SETUP_SLACK_MARGIN     = 10
 export SLEW_MARGIN            = 20
 

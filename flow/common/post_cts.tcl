@@ -196,7 +196,15 @@ report_clock_skew
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
-repair_timing_helper
+# The platform bars the HB delay cells with every *xp* cell. Without them
+# hold repair at the top used one BUFx2 for every 10 to 15 ps and stopped at
+# its buffer ceiling (RSZ-0060, 11,036 buffers, 9,989 endpoints).
+set repair_args {}
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+    lappend repair_args -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+}
+repair_timing_helper {*}$repair_args
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
