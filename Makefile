@@ -146,9 +146,29 @@ top-place: platform slice-place-views bvh_builder-place
 top-final: platform slice-views
 	$(MAKE) --no-print-directory bvh_builder-final
 
+# The routed top is repaired once with its extracted parasitics: slew,
+# hold, and the long clock leaves split in two. The result, in the eco
+# variant, is what sign-off reads. The routed database comes from top-final
+# only when it is missing, so that new slice views are taken by the repair.
+BVH_BUILDER_ECO = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/eco
+
+.PHONY: top-eco
+top-eco: platform slice-views
+	test -f $(BVH_BUILDER_RESULTS)/6_final.odb || $(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory $(BVH_BUILDER_ECO)/6_final.gds
+
+$(BVH_BUILDER_ECO)/6_final.gds: $(BVH_BUILDER_RESULTS)/6_final.odb flow/common/eco.tcl $(SLICE_VIEW_FILES)
+	mkdir -p $(BVH_BUILDER_ECO)
+	cd $(BVH_BUILDER_RESULTS) && cp 6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v scan_chains.json $(BVH_BUILDER_ECO)/
+	TMPDIR=/tmp openroad -no_splash -exit -python flow/common/long_clock_nets.py --leaves --ratio 0 --length 55 \
+	    --db $(BVH_BUILDER_ECO)/6_final.odb --out $(BVH_BUILDER_ECO)/long_leaves.txt
+	ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=10 ECO_SPLIT_NETS=$(BVH_BUILDER_ECO)/long_leaves.txt \
+	    $(BVH_BUILDER_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(BVH_BUILDER_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 TOP_SIGNOFF = build/signoff/bvh_builder
 
-top-signoff: top-final
+top-signoff: top-eco
 	signoff run signoff/bvh_builder.toml -j $(NUM_CORES) --record --out $(TOP_SIGNOFF)
 else
 .PHONY: $(TOP_TARGETS)
@@ -176,7 +196,7 @@ include flow/common/gate_workload.mk
 # project's own checks on the routed results. Every step runs even after a
 # failure, so that one run lists every miss.
 FINAL_NETLISTS = $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_ECO)/6_final.v $(SLICE_ECO)/6_final.odb \
-                 $(BVH_BUILDER_RESULTS)/1_2_yosys.v $(BVH_BUILDER_RESULTS)/6_final.v $(BVH_BUILDER_RESULTS)/6_final.odb
+                 $(BVH_BUILDER_RESULTS)/1_2_yosys.v $(BVH_BUILDER_ECO)/6_final.v $(BVH_BUILDER_ECO)/6_final.odb
 
 OWN_SIGNOFF_CHECKS = slvt-final check-slice-routed check-top-routed \
                      scan-shift-slice scan-shift-top reset-x-slice reset-x-top \
@@ -192,7 +212,7 @@ check-slice-routed:
 
 check-top-routed:
 	TMPDIR=/tmp openroad -no_splash -threads 2 -exit -python scripts/check_floorplan.py --level top \
-	    --stage routed --db $(BVH_BUILDER_RESULTS)/6_final.odb --config $(BVH_BUILDER_CONFIG)
+	    --stage routed --db $(BVH_BUILDER_ECO)/6_final.odb --config $(BVH_BUILDER_CONFIG)
 
 signoff:
 	status=0; \

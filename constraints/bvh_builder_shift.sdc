@@ -18,6 +18,11 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # scan_en is held at 1 by case analysis: every register shifts.
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds every reset inactive while it shifts. tck_rst_n is also
+# the synchronous clear of the falling-edge TDO register, which the shift
+# input budget of 3,250 ps cannot reach in half of a 5 ns TCK cycle.
+set_case_analysis 1 [get_ports tck_rst_n]
+
 # ---------------------------------------------------------------------------
 # Port drive and load
 # ---------------------------------------------------------------------------

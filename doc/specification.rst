@@ -1040,3 +1040,8 @@ clock (chains 0 to 7 on ``core_clk``, chain 8 on ``fab_clk`` and chain 9 on
 Each slice chain ends on a lockup latch that opens on the falling edge. The
 latch holds the chain's last bit for half a cycle, so the next slice or the
 top's ``scan_out`` can take it with a clock that arrives late.
+
+The tester holds every reset inactive while it shifts. The shift SDC states
+this for ``tck_rst_n``, which also clears the falling-edge TDO register
+synchronously: with the shift input budget of 3,250 ps that path would need
+to settle in less than half of a 5 ns cycle.

@@ -72,3 +72,52 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are inserted after floorplan; functional mode holds scan_en low"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+# Register accesses cross from fab_clk to core_clk and test requests from
+# tck to core_clk by four-phase handshakes, as the specification describes
+# under Crossings and Resets.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regfile.u_handshake.req", "u_core_regs.reg_ack", "u_tap_controller.u_handshake.req", "u_test_access.test_ack"]
+reason = "request and acknowledge levels of the register and test-port handshakes, each into a two-flop sync_bit"
+
+[[crossing]]
+scheme = "reset"
+from   = ["tck_rst_n"]
+to     = ["u_test_access.u_tck_reset.stage1"]
+reason = "the TCK reset is synchronized into the core domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fab_rst_n"]
+to     = ["u_core_regs.u_fab_reset.stage1"]
+reason = "the fabric reset is synchronized into the core domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_pin_n"]
+reason = "the registered core reset is synchronized into the fabric and TCK domains"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tap_controller.test_write", "u_tap_controller.test_wdata", "u_tap_controller.test_row",
+          "u_tap_controller.test_macro", "u_tap_controller.test_lane"]
+reason = "test request fields, held while the request level is high and taken after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_test_access.test_rdata"]
+reason = "test read data, held while the acknowledge level is high and taken after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regfile.reg_addr", "u_ahb_regfile.reg_wdata", "u_ahb_regfile.reg_write"]
+reason = "register access fields, held while the request level is high and taken after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.reg_rdata", "u_core_regs.reg_error"]
+reason = "register read data and error, held while the acknowledge level is high and taken after its synchronizer"

@@ -51,9 +51,14 @@ foreach inst [$block getInsts] {
         lappend macros [$inst getBBox]
     }
 }
-set listing [open $::env(ECO_CLOCK_NETS)]
 set repeaters 0
-foreach name [split [string trim [read $listing]] "\n"] {
+set detours {}
+if {[info exists ::env(ECO_CLOCK_NETS)]} {
+    set listing [open $::env(ECO_CLOCK_NETS)]
+    set detours [split [string trim [read $listing]] "\n"]
+    close $listing
+}
+foreach name $detours {
     if {$name eq ""} {
         continue
     }
@@ -104,7 +109,82 @@ foreach name [split [string trim [read $listing]] "\n"] {
     utl::info FLW 942 [format "eco: repeater clkbuf_eco_%d on %s at (%.2f, %.2f)" $repeaters $name \
         [expr {($driver_x + $sink_x) / 2.0 / $micron}] [expr {$turn_y / double($micron)}]]
 }
-close $listing
+
+# A long leaf net is split in two along the longer side of its sinks' box.
+# The far half moves to a copy of the leaf buffer, fed from the same net and
+# placed at that half's centre, so that both halves keep the tree's level.
+set splits 0
+set long_leaves {}
+if {[info exists ::env(ECO_SPLIT_NETS)]} {
+    set listing [open $::env(ECO_SPLIT_NETS)]
+    set long_leaves [split [string trim [read $listing]] "\n"]
+    close $listing
+}
+foreach name $long_leaves {
+    if {$name eq ""} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 943 "eco: no net $name"
+    }
+    set driver NULL
+    set places {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+            continue
+        }
+        lappend places [list $iterm {*}[center [$iterm getBBox]]]
+    }
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]] || [llength $places] < 4} {
+        utl::warn FLW 944 "eco: $name is not split"
+        continue
+    }
+    set xs [lsort -integer [lmap place $places {lindex $place 1}]]
+    set ys [lsort -integer [lmap place $places {lindex $place 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set ordered [lsort -integer -index $axis $places]
+    set half [expr {[llength $ordered] / 2}]
+    set near [lrange $ordered 0 [expr {$half - 1}]]
+    set far [lrange $ordered $half end]
+    lassign [center [$driver getBBox]] driver_x driver_y
+    set near_mean [expr {([lindex $near 0 $axis] + [lindex $near end $axis]) / 2}]
+    set far_mean [expr {([lindex $far 0 $axis] + [lindex $far end $axis]) / 2}]
+    set driver_at [expr {$axis == 1 ? $driver_x : $driver_y}]
+    if {abs($driver_at - $far_mean) < abs($driver_at - $near_mean)} {
+        lassign [list $far $near] near far
+    }
+    set feed NULL
+    foreach iterm [$driver_inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set feed [$iterm getNet]
+        }
+    }
+    set new_net [odb::dbNet_create $block clknet_split_[incr splits]]
+    $new_net setSigType CLOCK
+    set copy [odb::dbInst_create $block [$driver_inst getMaster] clkbuf_split_$splits]
+    [$copy findITerm A] connect $feed
+    [$copy findITerm Y] connect $new_net
+    set sum_x 0
+    set sum_y 0
+    foreach place $far {
+        lassign $place iterm x y
+        $iterm disconnect
+        $iterm connect $new_net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $far]}]
+    set y [expr {$sum_y / [llength $far]}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    dict set rerouted $name $net
+    dict set rerouted [$feed getName] $feed
+    utl::info FLW 945 [format "eco: %d of %d sinks of %s on clkbuf_split_%d at (%.2f, %.2f)" \
+        [llength $far] [llength $places] $name $splits [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+}
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {

@@ -11,6 +11,8 @@ parser.add_argument("--db", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--ratio", type=float, default=2.0)
 parser.add_argument("--length", type=float, default=40.0)
+parser.add_argument("--leaves", action="store_true",
+                    help="only nets that clock registers")
 args = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -31,6 +33,9 @@ for net in block.getNets():
     if wire is None:
         continue
     routed += 1
+    if args.leaves and not any(iterm.getInst().getMaster().isSequential()
+                               for iterm in net.getITerms() if iterm.isInputSignal()):
+        continue
     length = wire.getLength() / micron
     box = net.getTermBBox()
     half_perimeter = (box.dx() + box.dy()) / micron
