@@ -48,6 +48,19 @@ slice-floorplan: slice-synth
 slice-place: slice-floorplan
 	$(SLICE_FLOW) place
 
+# The pins stay where the top was built on them. This copies the pin
+# placement that the flow wrote before they were frozen; with the file in
+# place the flow skips pin placement and writes it no more.
+SLICE_PINS = flow/sort_slice/pin_places.tcl
+
+.PHONY: slice-freeze-pins
+slice-freeze-pins:
+	test -f $(SLICE_RESULTS)/3_2_place_iop.tcl
+	{ echo "# ---------------------------------------------------------------------------"; \
+	  echo "# pin_places.tcl : frozen sort slice pins, written by make slice-freeze-pins"; \
+	  echo "# ---------------------------------------------------------------------------"; \
+	  cat $(SLICE_RESULTS)/3_2_place_iop.tcl; } > $(SLICE_PINS)
+
 slice-cts: slice-place
 	$(SLICE_FLOW) cts
 
@@ -74,7 +87,7 @@ $(SLICE_ECO)/6_final.gds: $(SLICE_RESULTS)/6_final.odb flow/common/eco.tcl
 	cd $(SLICE_RESULTS) && cp 6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v scan_chains.json $(CURDIR)/$(SLICE_ECO)/
 	TMPDIR=/tmp openroad -no_splash -exit -python flow/common/long_clock_nets.py \
 	    --db $(SLICE_ECO)/6_final.odb --out $(SLICE_ECO)/long_clock_nets.txt
-	ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=8 ECO_REROUTE_ALL=1 ECO_CLOCK_NETS=$(CURDIR)/$(SLICE_ECO)/long_clock_nets.txt $(SLICE_FLOW) FLOW_VARIANT=eco run \
+	ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=14 ECO_REROUTE_ALL=1 ECO_CLOCK_NETS=$(CURDIR)/$(SLICE_ECO)/long_clock_nets.txt $(SLICE_FLOW) FLOW_VARIANT=eco run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -74,7 +74,7 @@ export MAX_ROUTING_LAYER     = M7
 # Placement
 # ---------------------------------------------------------------------------
 # Chains 0 to 7 run into slice 0's scan_in; chains 8 and 9 end at the port.
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(BVH_BUILDER_FLOW)/place_for_scan.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(COMMON_DIR)/place_for_scan.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export SCAN_CHAINS                   = core_clk 8 block fab_clk 1 port tck 1 port
 

@@ -181,6 +181,168 @@ if {$early > 0} {
     estimate_parasitics -placement
     repair_clock_nets -max_wire_length 100
 }
+# ---------------------------------------------------------------------------
+# Clock nets across the gaps of an SRAM row
+# ---------------------------------------------------------------------------
+# In the slice the SRAMs stand in one row along the core's top edge, and no
+# wire below M6 crosses one sideways. A clock net with pins in two of the
+# gaps between them runs down one gap, under the SRAM and up the other: the
+# tree builder's clusters did that over 100 to 120 um, and those leaves set
+# the clock slew (106 ps at typical against 60). Each such net is split by
+# gap, top down from the ports: the sinks of every other gap move to a copy
+# of the net's buffer, fed from the same net and placed in the open core
+# just below that gap's mouth, so that the copy keeps the tree's level.
+if {[info exists ::env(CLOCK_GAP_SPLIT)] && $::env(CLOCK_GAP_SPLIT)} {
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    if {[llength $macros] == 0} {
+        utl::error FLW 950 "post_cts: CLOCK_GAP_SPLIT is set but the block has no macro"
+    }
+    set row_bottom [[lindex $macros 0] yMin]
+    foreach box $macros {
+        if {[$box yMin] != $row_bottom} {
+            utl::error FLW 951 "post_cts: CLOCK_GAP_SPLIT needs the macros in one row"
+        }
+    }
+    set edges {}
+    foreach box $macros {
+        lappend edges [list [$box xMin] [$box xMax]]
+    }
+    set edges [lsort -integer -index 0 $edges]
+    set core [$block getCoreArea]
+    # Gap i lies between macro i-1 and macro i; gap 0 and the last gap lie
+    # between the core's edges and the outer macros.
+    set gaps {}
+    set left [$core xMin]
+    foreach edge $edges {
+        lappend gaps [list $left [lindex $edge 0]]
+        set left [lindex $edge 1]
+    }
+    lappend gaps [list $left [$core xMax]]
+
+    proc gap_region {x y} {
+        upvar 1 row_bottom row_bottom gaps gaps
+        if {$y < $row_bottom} {
+            return main
+        }
+        set index 0
+        foreach gap $gaps {
+            if {$x >= [lindex $gap 0] && $x <= [lindex $gap 1]} {
+                return gap$index
+            }
+            incr index
+        }
+        return over
+    }
+    proc pin_place {iterm} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            return [list $x $y]
+        }
+        set box [[$iterm getInst] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    # Depth of a clock net from its port, through buffers and clock gates.
+    proc clock_depth {net} {
+        for {set depth 0} {$depth < 1024} {incr depth} {
+            if {[llength [$net getBTerms]] > 0} {
+                return $depth
+            }
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} {
+                return $depth
+            }
+            set next NULL
+            foreach iterm [[$driver getInst] getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    set next [$iterm getNet]
+                }
+            }
+            if {$next eq "NULL"} {
+                return $depth
+            }
+            set net $next
+        }
+        return $depth
+    }
+
+    set clock_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [net_driver $net] ne "NULL"} {
+            lappend clock_nets [list [clock_depth $net] $net]
+        }
+    }
+    set split 0
+    set copies 0
+    foreach entry [lsort -integer -index 0 $clock_nets] {
+        set net [lindex $entry 1]
+        set driver [net_driver $net]
+        set driver_inst [$driver getInst]
+        set groups [dict create]
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver || ![$iterm isInputSignal]} {
+                continue
+            }
+            set region [gap_region {*}[pin_place $iterm]]
+            if {[string match gap* $region]} {
+                dict lappend groups $region $iterm
+            }
+        }
+        set home [gap_region {*}[pin_place $driver]]
+        set far [lsearch -all -inline -not -exact [dict keys $groups] $home]
+        if {[llength $far] == 0 || ([llength $far] == 1 && $home eq "main")} {
+            continue
+        }
+        if {![string match BUF* [[$driver_inst getMaster] getName]]} {
+            utl::warn FLW 952 "post_cts: [$net getName] spans [llength $far] gaps behind [[$driver_inst getMaster] getName], left as built"
+            continue
+        }
+        # With the driver below the row, the largest gap group stays on it.
+        if {$home eq "main" || $home eq "over"} {
+            set largest ""
+            foreach region $far {
+                if {$largest eq "" || [llength [dict get $groups $region]] > [llength [dict get $groups $largest]]} {
+                    set largest $region
+                }
+            }
+            set far [lsearch -all -inline -not -exact $far $largest]
+        }
+        set feed NULL
+        foreach iterm [$driver_inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set feed [$iterm getNet]
+            }
+        }
+        incr split
+        foreach region $far {
+            set sinks [dict get $groups $region]
+            set sum 0
+            foreach iterm $sinks {
+                set sum [expr {$sum + [lindex [pin_place $iterm] 0]}]
+            }
+            set gap [lindex $gaps [string range $region 3 end]]
+            set x [expr {$sum / [llength $sinks]}]
+            set x [expr {min(max($x, [lindex $gap 0] + $micron), [lindex $gap 1] - 3 * $micron)}]
+            set name [incr copies]
+            set copy_net [odb::dbNet_create $block clknet_gap_$name]
+            $copy_net setSigType CLOCK
+            set copy [odb::dbInst_create $block [$driver_inst getMaster] clkbuf_gap_$name]
+            [$copy findITerm A] connect $feed
+            [$copy findITerm Y] connect $copy_net
+            foreach iterm $sinks {
+                $iterm connect $copy_net
+            }
+            $copy setLocation [expr {int($x)}] [expr {$row_bottom - 2 * $micron}]
+            $copy setPlacementStatus PLACED
+            utl::info FLW 953 "post_cts: [llength $sinks] sinks of [$net getName] in $region moved to clkbuf_gap_$name"
+        }
+    }
+    utl::info FLW 954 "post_cts: $split clock nets split by SRAM gap, $copies buffer copies"
+}
 global_connect
 
 # ---------------------------------------------------------------------------

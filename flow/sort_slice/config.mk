@@ -42,7 +42,11 @@ export MIN_ROUTING_LAYER             = M2
 export MAX_ROUTING_LAYER             = M5
 export IO_PLACER_H                   = M4
 export IO_PLACER_V                   = M5
-export PRE_IO_PLACEMENT_TCL          = $(SLICE_DIR)/pins.tcl
+# Pins are frozen on the south edge where the top was built on them. With
+# every pin placed the flow skips its first placement, which the chains need
+# for stitching by location, so place_for_scan.tcl places the cells first.
+export FOOTPRINT_TCL                 = $(SLICE_DIR)/pin_places.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(COMMON_DIR)/place_for_scan.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export PLACE_DENSITY                 = 0.60
 
@@ -64,6 +68,10 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
                                 -distance_between_buffers 30 -branching_point_buffers_distance 10
 export REGISTER_TREE_MACROS   = fakeram_256x64
+# Clusters still joined registers in two gaps of the SRAM row, whose nets
+# then ran round an SRAM (106 ps at typical after repair, r09). post_cts.tcl
+# splits each such net by gap.
+export CLOCK_GAP_SPLIT        = 1
 export CONSTRAINTS_SDC        = $(SDC_FILE)
 export PRE_CTS_TCL            = $(COMMON_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl

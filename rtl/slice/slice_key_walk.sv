@@ -51,12 +51,19 @@ module slice_key_walk (
         32'h4355_4321   // state 0
     };
 
+    // Each entry is taken by a constant part-select and an octant compare. A
+    // part-select at a computed offset reads in Yosys as a shifter across the
+    // whole table per lookup, and the slice's RTL read runs out of memory.
     function automatic logic [2:0] table_digit(input int state, input logic [2:0] octant);
-        table_digit = DIGIT_TABLE[state*24 + octant*3 +: 3];
+        table_digit = '0;
+        for (int k = 0; k < 8; k++)
+            table_digit = table_digit | ({3{octant == 3'(k)}} & DIGIT_TABLE[state*24 + k*3 +: 3]);
     endfunction
 
     function automatic logic [3:0] table_next(input int state, input logic [2:0] octant);
-        table_next = NEXT_TABLE[state*32 + octant*4 +: 4];
+        table_next = '0;
+        for (int k = 0; k < 8; k++)
+            table_next = table_next | ({4{octant == 3'(k)}} & NEXT_TABLE[state*32 + k*4 +: 4]);
     endfunction
 
     // -----------------------------------------------------------------------
