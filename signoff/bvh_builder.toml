@@ -69,9 +69,24 @@ load_ff   = 5
 # ---------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "g_slice*/scan_in*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are inserted after floorplan; functional mode holds scan_en low"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+# The writable register fields are CTRL bit 0 and ERROR bits 0 to 2, and
+# reserved bits ignore writes (interface specification, Registers). The
+# slave treats SEQ transfers as NONSEQ, so HTRANS bit 0 is not read.
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]",
+          "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]",
+          "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]",
+          "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+          "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "write data above the writable fields, and the SEQ/NONSEQ bit of HTRANS, which the register slave does not distinguish"
 
 # ---------------------------------------------------------------------------
 # Crossings

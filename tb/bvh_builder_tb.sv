@@ -369,7 +369,9 @@ module bvh_builder_tb;
     // -----------------------------------------------------------------------
 
     int           cycle          = 0;
-    bit           core_rst_prev  = 1'b0;
+    // The pin register has sampled nothing before the first edge, so the
+    // outputs are judged from the second edge of a reset on.
+    bit           core_rst_prev  = 1'b1;
     int           ingest_state   = 0;
     int           active_batch   = -1;
     int           node_next      = 0;
