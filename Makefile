@@ -161,8 +161,9 @@ top-final: platform slice-views
 
 # The routed top is repaired once with its extracted parasitics: slew,
 # hold, and the long clock leaves split in two. The result, in the eco
-# variant, is what sign-off reads. The routed database comes from top-final
-# only when it is missing, so that new slice views are taken by the repair.
+# variant, broke setup on the link inputs in its first round (r15), so
+# sign-off reads the routed database before it. The routed database comes
+# from top-final only when it is missing.
 BVH_BUILDER_ECO = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/eco
 
 .PHONY: top-eco
@@ -181,7 +182,7 @@ $(BVH_BUILDER_ECO)/6_final.gds: $(BVH_BUILDER_RESULTS)/6_final.odb flow/common/e
 
 TOP_SIGNOFF = build/signoff/bvh_builder
 
-top-signoff: top-eco
+top-signoff: top-final
 	signoff run signoff/bvh_builder.toml -j $(NUM_CORES) --record --out $(TOP_SIGNOFF)
 else
 .PHONY: $(TOP_TARGETS)
@@ -209,7 +210,7 @@ include flow/common/gate_workload.mk
 # project's own checks on the routed results. Every step runs even after a
 # failure, so that one run lists every miss.
 FINAL_NETLISTS = $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_ECO)/6_final.v $(SLICE_ECO)/6_final.odb \
-                 $(BVH_BUILDER_RESULTS)/1_2_yosys.v $(BVH_BUILDER_ECO)/6_final.v $(BVH_BUILDER_ECO)/6_final.odb
+                 $(BVH_BUILDER_RESULTS)/1_2_yosys.v $(BVH_BUILDER_RESULTS)/6_final.v $(BVH_BUILDER_RESULTS)/6_final.odb
 
 OWN_SIGNOFF_CHECKS = slvt-final check-slice-routed check-top-routed \
                      scan-shift-slice scan-shift-top reset-x-slice reset-x-top \
@@ -225,7 +226,7 @@ check-slice-routed:
 
 check-top-routed:
 	TMPDIR=/tmp openroad -no_splash -threads 2 -exit -python scripts/check_floorplan.py --level top \
-	    --stage routed --db $(BVH_BUILDER_ECO)/6_final.odb --config $(BVH_BUILDER_CONFIG)
+	    --stage routed --db $(BVH_BUILDER_RESULTS)/6_final.odb --config $(BVH_BUILDER_CONFIG)
 
 signoff:
 	status=0; \

@@ -4,8 +4,7 @@
 PYTHON              ?= python3
 GATE_WORKLOAD       ?= build/gate_workload
 GATE_WORKLOAD_JOBS  ?= 4
-GATE_TOP_ECO        ?= build/flow/bvh_builder/results/asap7/bvh_builder/eco
-GATE_TOP_NETLIST    ?= $(if $(wildcard $(GATE_TOP_ECO)/6_final.v),$(GATE_TOP_ECO),build/flow/bvh_builder/results/asap7/bvh_builder/base)/6_final.v
+GATE_TOP_NETLIST    ?= build/flow/bvh_builder/results/asap7/bvh_builder/base/6_final.v
 GATE_SLICE_NETLIST  ?= build/flow/sort_slice/results/asap7/sort_slice/eco/6_final.v
 
 # ---------------------------------------------------------------------------

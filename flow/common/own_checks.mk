@@ -5,8 +5,7 @@ PYTHON            ?= python3
 OWN_CHECKS        ?= build/own_checks
 OWN_SLICE_ECO     ?= build/flow/sort_slice/results/asap7/sort_slice/eco
 OWN_SLICE_RESULTS ?= $(if $(wildcard $(OWN_SLICE_ECO)/6_final.odb),$(OWN_SLICE_ECO),build/flow/sort_slice/results/asap7/sort_slice/base)
-OWN_TOP_ECO       ?= build/flow/bvh_builder/results/asap7/bvh_builder/eco
-OWN_TOP_RESULTS   ?= $(if $(wildcard $(OWN_TOP_ECO)/6_final.odb),$(OWN_TOP_ECO),build/flow/bvh_builder/results/asap7/bvh_builder/base)
+OWN_TOP_RESULTS   ?= build/flow/bvh_builder/results/asap7/bvh_builder/base
 
 # The final database once routing has written it, the placed one before.
 own_database = $(1)/$(if $(wildcard $(1)/6_final.odb),6_final,3_place).odb
