@@ -11,78 +11,95 @@ a JTAG-style test port. The block is implemented on ASAP7 without SLVT cells at
 
 ![Routed sort slice](runs/sort_slice_routed.png)
 
-The picture shows the routed slice on its frozen outline: the four buffer
+The picture shows the routed slice on its frozen outline (r15): the four buffer
 SRAMs (green) along the north edge with their pin edges facing in pairs,
 registers (orange), the standard-cell rows with logic and fill (blue), and
 the M5 supply straps (purple).
 
 ## Status
 
-The RTL was frozen at commit 8a856b0 (the RTL itself last changed in
-00ca3f4). After freeze an RTL change needs a reason from a report, a review
-or a failing test. The outlines are frozen from the routed cell areas at 54%
+The RTL was frozen at commit 8a856b0. After freeze an RTL change needs a
+reason from a report, a review or a failing test. One has been made since:
+`slice_key_walk` reads its state tables by constant part-selects, because
+the sign-off command's read of the RTL ran out of memory on the old form
+(r14). The outlines are frozen from the routed cell areas at 54%
 utilization: the slice is a 112.32 um square, and the top is 404.78 by
-336.96 um (1.2013:1).
+336.96 um (1.2013:1). The slice's pins are frozen where the top was routed
+on them.
 
-The slice is routed on its frozen outline, with a scripted ECO on the routed
-database (r09). Its last sign-off run (every check but `rtl` and `mutants`)
-passes all but the clock slew at the typical corner, 106.1 ps against 60 on
-24 of 3,423 clock pins. Its last whole run, on the previous ECO, failed hold
-at FF by 0.5 ps and was open on the clock slew and on `rtl`, whose Yosys
-read of the RTL runs out of memory. The top has its clock tree and global
-route on the outline before freeze. Its detailed routing (29 GB, over an
-hour) was killed for memory twice by runs beside it, so it has no GDS and
-no sign-off run yet. The design is not signed off. Every open item stands
-in `signoff/pending`.
+Both levels are routed, with GDS, and have had a whole sign-off run (r15,
+scripts of commit 0baa3ff). The design is not signed off.
 
-The table compares the targets with the measured results. Each figure names
-its run record in `runs/` and the commit of the scripts that made it.
+- The slice's run is OPEN on one item: data slew at SS reaches 392.6 ps
+  against Liberty's 320 on 4 pins. Setup, hold, clock slew (34.2 ps), IR,
+  DRC, LVS, gate-level simulation and both proofs pass.
+- The top's run is FAIL. The top was routed on the earlier slice's LEF,
+  whose obstruction boxes differ from the final slice's by about 0.1 um at
+  two edges, and the LEF check fails on that. It is open on hold at scan
+  inputs (-29.4 ps), shift setup into the falling-edge TDO register, clock
+  slew (119.2 ps on 36 pins), data slew (30 pins), VSS drop (3.22% against
+  2%), the proofs at the slices' scan inputs and at one register, and the
+  slice level. Functional setup (+6.0 ps), gate-level simulation, LVS,
+  routing, crossings, structure and power pass.
+- A scripted ECO round on the routed top (`make top-eco`) mended hold and
+  most clock slew but cost the link inputs 143.6 ps of setup, so sign-off
+  reads the routed database before it.
+
+Every open item stands in `signoff/pending`. The table compares the targets
+with the measured results. Each figure names its run record in `runs/` and
+the commit of the scripts that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Batch time, 2,048 primitives, conflict-free | 6,200 cycles | 5,617 (6,249 less 632 stall cycles) | `bvh_builder_tb` workload, r06, 249251c |
-| Same, on the gate-level netlists | 6,200 cycles | 5,617 (6,249 less 632), stalls 610, 610, 628, 632 as in the RTL and the model (top synthesized, slice routed after its ECO) | `make gate-workload`, r09, b6d806b |
-| Grouped-key emitter pattern, conflict-free | 6,200 cycles | 6,035 | `bvh_builder_tb` emitter, r06, 249251c |
-| Coverage of lines and branches | 90% | slice 100% and 100%, top 99.77% and 99.62% | r11, ab87092 |
+| Batch time, 2,048 primitives, conflict-free | 6,200 cycles | 5,617 (6,249 less 632 stall cycles) | `bvh_builder_tb` workload, r15, 0baa3ff |
+| Same, on the gate-level netlists | 6,200 cycles | 5,617, stalls 610, 610, 628, 632 as in the RTL and the model (top synthesized, r09 slice routed) | `make gate-workload`, r09, b6d806b |
+| Grouped-key emitter pattern, conflict-free | 6,200 cycles | 6,035 | `bvh_builder_tb` emitter, r15, 0baa3ff |
+| Coverage of lines and branches | 90% | slice 100% and 100%, top 99.76% and 99.62% | r15, 0baa3ff |
 | SLVT instances | 0 in every netlist | 0 (synthesized and routed slice, synthesized top) | r09, ab87092 |
-| Slice cells | 22,000 planned, 44,000 ceiling | 21,220 logic cells, 27,684 placed with taps and fill | r09, ab87092 |
-| Top's own cells | 16,000 planned, 32,000 ceiling | 39,116 synthesized, over the ceiling | r06, 249251c |
-| Utilization | 54% | slice 54.11% routed, top 54.96% at global route | r09, r10 |
-| Outline | top 1.2:1, slices square | slice 112.32 um square; top frozen at 404.78 by 336.96 um, r10 built at 400.46 by 334.80 um | r09, r10 |
-| Monitor keep-out | 30 by 30 um at 0.40 W, 0.55 H, clear of slices | in place, 21.2 um from the nearest slice (placed) | r10 |
-| Channels between slices | at most 12 um | 10.26 to 10.37 um | r10 |
-| Slice setup, `signoff` at SS | no negative slack | +40.9 ps func, +1,058.6 ps shift, TNS 0 | r09, 0ad6ed7 |
-| Slice hold, `signoff` at FF and TT | no negative slack | +3.0 ps at FF, +9.9 ps at TT | r09, 0ad6ed7 |
-| Slice clock slew at typical | 60 ps | 106.1 ps, 24 of 3,423 clock pins over | r09, 0ad6ed7 |
-| Slice data slew at SS | Liberty's 320 ps | within it | r09, 0ad6ed7 |
-| Slice insertion delay and skew | reported | 316.7 ps mean at SS, 86.9 ps skew at the registers | `clock_report.tcl`, r09 |
-| Slice static IR drop | 1% | 0.32% at 20.5 mW | r09, 0ad6ed7 |
-| Slice DRC, LVS, routing | clean | 0 router markers, LVS clean, DRC 0 judged markers on 36 of 144 windows (the rest unchecked) | r09, 0ad6ed7 |
-| Top after the clock tree (flow's estimate) | no negative slack | setup +9.7 ps, hold -65.3 ps | r10 |
-| Top routed timing, IR, DRC and LVS | as above, top IR 2% | not run: detailed routing was killed for memory twice | r10 |
+| Slice cells | 22,000 planned, 44,000 ceiling | 19,497 logic cells, 25,385 placed with taps and fill | r15, 0baa3ff |
+| Top's own cells | 16,000 planned, 32,000 ceiling | 35,900 logic cells, 39,369 synthesized, over the ceiling | r15, 0baa3ff |
+| Utilization | 54% | slice 51.70%, top 54.07% | r15, 0baa3ff |
+| Outline | top 1.2:1, slices square | slice 112.32 um square, top 404.78 by 336.96 um | r15, 0baa3ff |
+| Monitor keep-out | 30 by 30 um at 0.40 W, 0.55 H, clear of slices | in place, 22.2 um from the nearest slice | `make check-top-routed`, r15 |
+| Channels between slices | at most 12 um | 10.26 to 10.37 um | `make check-top-routed`, r15 |
+| Setup, `signoff` at SS | no negative slack | slice +3.4 ps; top +6.0 ps func, -854.6 ps shift | r15, 0baa3ff |
+| Hold, `signoff` | no negative slack | slice +8.2 ps at FF; top -29.4 ps at SS on 3 scan-input paths | r15, 0baa3ff |
+| Clock slew at typical | 60 ps | slice 34.2 ps; top 119.2 ps on 36 of 10,738 pins | r15, 0baa3ff |
+| Data slew at SS | Liberty's 320 ps | slice 392.6 ps on 4 pins; top 402.2 ps on 30 pins | r15, 0baa3ff |
+| Insertion delay and skew (SS) | reported | slice 332.1 ps, skew 93.8 ps; top 545.5 ps mean at the core registers (sign-off's figures) | r15, 0baa3ff |
+| Static IR drop | slice 1%, top 2% | slice 0.31%; top VSS 3.22%, VDD within | r15, 0baa3ff |
+| Power on the workload at TT | reported | top 135.7 mW, of which the SRAMs 126.7 mW | r13, e530b31 |
+| DRC, LVS, routing | clean | both levels LVS and routing clean; DRC 0 judged markers on the windows run | r15, 0baa3ff |
+| Scan shift of the routed netlists | every chain | slice 8 chains, top 10 chains, 0 bits wrong | r09, r15 |
 
-The top's own logic is 2.4 times the planned size and over the 32,000-cell
+The top's own logic is 2.2 times the planned size and over the 32,000-cell
 ceiling of the limits. The sign-off size bar (1.5 times the planned 32,000)
 still holds, but the node queue, the emitter stack and the merge queues that
 the specification sizes hold most of the 10,738 flops, and no change to them
-has been made. Hold repair after the top's tree added 10,781 buffers, so its
-routed cell area is 2.9 times the plan's estimate.
+has been made. Hold repair after the top's tree added 8,874 buffers, mostly
+HB4 delay cells on scan inputs.
 
 Open items of the design that no check reports:
 
-- Two top mutants survive in every draw: a clock gate's test enable, which
-  only scan mode shows, and an `order_valid` clear in the merge whose
-  condition can never be true (a slice sends one record for every cycle of
-  `run_ready`, so the queue still holds two records when it is tested).
-- The slice's clock slew cannot be fixed by repair on the routed database:
-  the leaf clusters have to stay on one side of each SRAM when the tree is
-  built. The ECO's repeaters took it from 132 to 106 ps.
-- The gate-level workload check starts every flop at zero, because the top
-  bench checks `prim_ready` and `node_valid` at the first clock edge, before
-  the synchronous reset has acted. A four-state start would read X there.
-- Sign-off reads the slice's hold at FF at +3.0 ps. Flat timing of the whole
-  design is 4 to 6 ps worse inside a block on this kit, so the top's flat
-  run may show hold misses inside the slices.
+- Two top mutants survive in every draw: a clock gate's test enable in one
+  read-queue entry of slice 1, which no port shows (the bench's scan run
+  now fails when the test enable of every gate is lost), and an
+  `order_valid` clear in the merge whose condition can never be true (a
+  slice sends one record for every cycle of `run_ready`, so the queue still
+  holds two records when it is tested).
+- The VSS rail of the row under slice 3 has no strap over it for 98 um. The
+  grid needs straps there, which means a new floorplan and route.
+- Chain 9 starts on the falling-edge TDO register, which the shift budget
+  cannot reach in half a cycle. The stitch should end the chain on it.
+- Synthesis recodes the ingest unit's state register, and the RTL proof
+  then cannot match `link_ready`. Synthesis without FSM recoding needs a new
+  top layout.
+- The gate-level workload check starts every flop at zero. The top bench now
+  judges the outputs in reset from the second edge, so a four-state start
+  may now serve, but it has not been tried.
+- Flat timing of the routed top has not run. It is 4 to 6 ps worse inside a
+  block on this kit than the block alone, and the slice's hold at FF is
+  +8.2 ps.
 
 ## Layout of the repository
 
@@ -117,6 +134,8 @@ off.
 | `make slice-place`, `make slice-final`, `make slice-eco`, `make slice-views` | slice to placement, to GDS, the ECO on the routed slice, and the views for the top |
 | `make slice-signoff`, `make top-signoff` | the whole `signoff` run of one level, recorded in `runs/signoff.csv` |
 | `make top-place`, `make top-final` | top to placement, and to GDS after the routed slice's views |
+| `make top-eco` | the ECO round on the routed top: slew, hold and long clock leaves split in two (not read by sign-off, r15) |
+| `make slice-freeze-pins` | writes `flow/sort_slice/pin_places.tcl` from the pin placement of an unfrozen slice build |
 | `make slvt`, `make slvt-final` | SLVT count of the netlists built so far, and of every final netlist |
 | `make check-slice-routed`, `make check-top-routed` | floorplan, pin, layer and scan checks of a routed layout |
 | `make reset-x-slice`, `make reset-x-top` | four-state Icarus check that no control output is unknown after reset |
