@@ -22,8 +22,12 @@ r09  sort_slice   0ad6ed7     sign-off, ECO   +40.9   0         +3.0   0        
 r10  bvh_builder  0ad6ed7     global route    +9.7    0         -65.3  0         -      8,700  slices fed from the clock root; top outline
 r11  both         ab87092     CI              -       -         -      -         -      -      CI with coverage passes in 13.3 minutes
 r12  both         f1c1639     CI              -       -         -      -         -      -      CI passes; beside it the top's routing is killed
+r13  bvh_builder  e530b31     sign-off        +6.0    0         -17.6  0         0      8,418  routed on the frozen outline; HB cells for hold
+r14  sort_slice   d8eaf15     sign-off, part  +5.6    0         +10.5  0         -      -      gap-split clock nets pass the clock slew
+r15  both         0baa3ff     sign-off        +3.4    0         +8.2   0         0      3,408  slice OPEN on data slew; top FAIL on its LEF
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
 
 The top's WNS and hold of r10 are the flow's estimates after the clock tree,
-before routing. ``runs/signoff.csv`` is written by ``signoff run --record``
-and holds the figures of the slice's last whole run (r09, second ECO).
+before routing. The figures of r15 are the slice's; the top's are those of
+r13, on the same layout. ``runs/signoff.csv`` is written by ``signoff run
+--record`` and holds the figures of the last whole run of each level (r15).

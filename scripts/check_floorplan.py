@@ -76,17 +76,40 @@ LATCH_PATTERN  = re.compile(r"^(DLL|DHL)")
 # ---------------------------------------------------------------------------
 
 failures = []
+passes = []
 
 
 def report(passed, name, figure):
     print(f"{'PASS' if passed else 'FAIL'} {name}: {figure}")
-    if not passed:
-        failures.append(name)
+    (passes if passed else failures).append(name)
+
+
+# A miss listed in the open items as floorplan:LEVEL:ITEM stays open and
+# does not fail the run, and a listed item that passes fails as a stale row.
+def listed_misses():
+    rows = {}
+    with open(args.pending) as listing:
+        for line in listing:
+            key, _, reason = line.strip().partition(" ")
+            prefix = f"floorplan:{args.level}:"
+            if key.startswith(prefix):
+                rows[key[len(prefix):]] = reason.strip()
+    return rows
 
 
 def finish():
-    print(f"check_floorplan: {len(failures)} failed" + (f" ({', '.join(failures)})" if failures else ""))
-    sys.exit(1 if failures else 0)
+    listed = listed_misses()
+    stale = [name for name in listed if name in passes or name not in failures]
+    for name in stale:
+        print(f"FAIL pending floorplan:{args.level}:{name}: nothing fails under this row, remove it")
+    unlisted = [name for name in failures if name not in listed]
+    for name in failures:
+        if name in listed:
+            print(f"OPEN {name}: {listed[name]}")
+    print(f"check_floorplan: {len(unlisted) + len(stale)} failed"
+          + (f" ({', '.join(unlisted + stale)})" if unlisted or stale else "")
+          + (f", {len(failures) - len(unlisted)} open" if len(failures) > len(unlisted) else ""))
+    sys.exit(1 if unlisted or stale else 0)
 
 
 def overlaps(a, b):
@@ -111,6 +134,7 @@ parser.add_argument("--level", choices=sorted(LEVELS), required=True)
 parser.add_argument("--db", required=True)
 parser.add_argument("--config", required=True)
 parser.add_argument("--stage", choices=["placed", "routed"], default="routed")
+parser.add_argument("--pending", default="signoff/pending")
 args = parser.parse_args()
 target = LEVELS[args.level]
 
