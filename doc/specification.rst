@@ -783,6 +783,11 @@ The table below compares the plan's estimate, the first synthesized netlist
 from the standard-cell area at global routing of run r09, which detailed
 routing does not change, and was 55.2% of the first synthesis' core.
 
+The state-table lookups of ``slice_key_walk`` were rewritten after freeze,
+so that the sign-off read of the RTL fits in memory. The routed cell area
+fell to 3,407.6 um², and the frozen outline, which the top is built round,
+now holds the slice at 51.7% (run r15).
+
 ================================  =============  ===================  ===================
 Item                              Plan           First synthesis      Frozen
 ================================  =============  ===================  ===================

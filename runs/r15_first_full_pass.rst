@@ -57,10 +57,15 @@ hold repair to keep the link inputs' setup margin.
 Top
 ---
 
-The whole run took about 50 minutes on eight threads. Its verdict is FAIL,
-on the ``macros`` LEF check: the top was routed on the r09 slice's LEF, whose
+The whole run took 46 minutes on eight threads. Its verdict is FAIL, on the
+``macros`` LEF check: the top was routed on the r09 slice's LEF, whose
 obstruction boxes differ from the r14 slice's by about 0.1 um at two edges.
-The 428 pins are the same. Every other miss is open in ``signoff/pending``.
+The 428 pins are the same. The open row for it was written while the run
+went on. The ``levels`` check read no slice run, since the slice's own run
+was writing its folder again when the top's started. ``signoff run --only
+levels,macros`` afterwards read both as open: the slice's run says OPEN,
+and the LEF difference stands under its row. Every other miss is open in
+``signoff/pending``.
 
 ======================  ==========================  =====================
 Item                    Limit                       Measured
@@ -77,7 +82,7 @@ Clock slew, typical     60 ps                       119.2 ps on 36 pins
 Port skew               5% or 30 ps                 within it
 Data slew, SS           320 ps                      402.2 ps on 30 pins
 Static IR drop          2%                          VSS 3.22%; VDD within
-Power, workload, TT     reported                    135.7 mW
+Power, workload, TT     reported                    53.8 mW
 DRC, LVS, routing       clean                       LVS and routing clean
 gatesim                 pass                        24 of 24
 rtl, equiv              pass                        open: slice scan_in
@@ -90,12 +95,30 @@ TCK. With the shift mode's input budget of 3,250 ps of the 5 ns period, the
 half cycle to that register cannot be met. The stitch should put the
 falling-edge register at the chain's far end.
 
+The workload power read 135.7 mW in r13 on the same top layout, with the
+r09 slice. The difference is in the macros' share (126.7 mW there, 44.8 mW
+here) and has not been traced.
+
 Project checks
 --------------
+
+The floorplan check now takes listed misses from ``signoff/pending`` under
+``floorplan:LEVEL:ITEM``. It failed with no row on the routed slice (exit 1,
+utilization 51.7%), failed on a stale ``floorplan:top:utilization`` row at
+the routed top, whose utilization passes (exit 1), and passed with the
+slice's row (exit 0, one item open). The slice's utilization is below the
+target because the state-table rewrite took its routed cell area from
+3,726.8 to 3,407.6 um² after the outline was frozen, and the top is built
+round that outline.
 
 ``make check-top-routed`` passed every item on the routed top (frozen
 outline, slices, SRAM orientations, pins, keep-out, channels of 10.26 to
 10.37 um, supply layers, ten chains). ``make scan-shift-top`` shifted all
 ten chains of the routed netlist, with the slices as their own routed
-netlists, and read 0 bits wrong (29 minutes). Flat timing, the clock report
-and the gate-level workload have not run on the routed top.
+netlists, and read 0 bits wrong (29 minutes). ``make clock-report-top`` read, at SS, a mean insertion of 545.5 ps at the
+top's core registers with 123.7 ps of skew, and the slices' registers 2 to
+53 ps earlier on average. ``make flat-timing`` (6.5 minutes, four sessions)
+read functional setup +3.4 ps at SS, hold -41.4 ps at SS on 3 endpoints and
+-23.8 ps at FF on 37, all on the top's own scan-input, link-input and
+SRAM-input paths, and shift setup -831.9 ps into the TDO register. Paths
+across the slice boundaries keep at least +7.9 ps of hold.

@@ -35,7 +35,8 @@ scripts of commit 0baa3ff). The design is not signed off.
   DRC, LVS, gate-level simulation and both proofs pass.
 - The top's run is FAIL. The top was routed on the earlier slice's LEF,
   whose obstruction boxes differ from the final slice's by about 0.1 um at
-  two edges, and the LEF check fails on that. It is open on hold at scan
+  two edges, and the LEF check fails on that (its open row was written
+  during the run, and `--only levels,macros` afterwards reads it as open). It is open on hold at scan
   inputs (-29.4 ps), shift setup into the falling-edge TDO register, clock
   slew (119.2 ps on 36 pins), data slew (30 pins), VSS drop (3.22% against
   2%), the proofs at the slices' scan inputs and at one register, and the
@@ -58,7 +59,7 @@ the commit of the scripts that made it.
 | SLVT instances | 0 in every netlist | 0 (synthesized and routed slice, synthesized top) | r09, ab87092 |
 | Slice cells | 22,000 planned, 44,000 ceiling | 19,497 logic cells, 25,385 placed with taps and fill | r15, 0baa3ff |
 | Top's own cells | 16,000 planned, 32,000 ceiling | 35,900 logic cells, 39,369 synthesized, over the ceiling | r15, 0baa3ff |
-| Utilization | 54% | slice 51.70%, top 54.07% | r15, 0baa3ff |
+| Utilization | 54% | slice 51.70%, under the target since the state-table rewrite shrank it after freeze; top 54.07% | r15, 0baa3ff |
 | Outline | top 1.2:1, slices square | slice 112.32 um square, top 404.78 by 336.96 um | r15, 0baa3ff |
 | Monitor keep-out | 30 by 30 um at 0.40 W, 0.55 H, clear of slices | in place, 22.2 um from the nearest slice | `make check-top-routed`, r15 |
 | Channels between slices | at most 12 um | 10.26 to 10.37 um | `make check-top-routed`, r15 |
@@ -66,9 +67,9 @@ the commit of the scripts that made it.
 | Hold, `signoff` | no negative slack | slice +8.2 ps at FF; top -29.4 ps at SS on 3 scan-input paths | r15, 0baa3ff |
 | Clock slew at typical | 60 ps | slice 34.2 ps; top 119.2 ps on 36 of 10,738 pins | r15, 0baa3ff |
 | Data slew at SS | Liberty's 320 ps | slice 392.6 ps on 4 pins; top 402.2 ps on 30 pins | r15, 0baa3ff |
-| Insertion delay and skew (SS) | reported | slice 332.1 ps, skew 93.8 ps; top 545.5 ps mean at the core registers (sign-off's figures) | r15, 0baa3ff |
+| Insertion delay and skew (SS) | reported | slice 332.1 ps, skew 93.8 ps; top core registers 545.5 ps mean, skew 123.7 ps, slices' registers 2 to 53 ps earlier | `make clock-report-top`, r15 |
 | Static IR drop | slice 1%, top 2% | slice 0.31%; top VSS 3.22%, VDD within | r15, 0baa3ff |
-| Power on the workload at TT | reported | top 135.7 mW, of which the SRAMs 126.7 mW | r13, e530b31 |
+| Power on the workload at TT | reported | top 53.8 mW, of which the macros 44.8 mW (135.7 mW in r13, not traced) | r15, 0baa3ff |
 | DRC, LVS, routing | clean | both levels LVS and routing clean; DRC 0 judged markers on the windows run | r15, 0baa3ff |
 | Scan shift of the routed netlists | every chain | slice 8 chains, top 10 chains, 0 bits wrong | r09, r15 |
 
@@ -87,6 +88,9 @@ Open items of the design that no check reports:
   `order_valid` clear in the merge whose condition can never be true (a
   slice sends one record for every cycle of `run_ready`, so the queue still
   holds two records when it is tested).
+- The slice's utilization is 51.7% routed against the 54% target, because
+  the state-table rewrite shrank it after its outline was frozen. The
+  floorplan check lists it as open.
 - The VSS rail of the row under slice 3 has no strap over it for 98 um. The
   grid needs straps there, which means a new floorplan and route.
 - Chain 9 starts on the falling-edge TDO register, which the shift budget
@@ -97,9 +101,11 @@ Open items of the design that no check reports:
 - The gate-level workload check starts every flop at zero. The top bench now
   judges the outputs in reset from the second edge, so a four-state start
   may now serve, but it has not been tried.
-- Flat timing of the routed top has not run. It is 4 to 6 ps worse inside a
-  block on this kit than the block alone, and the slice's hold at FF is
-  +8.2 ps.
+- Flat timing of the routed design (`make flat-timing`) fails on hold at
+  the top's own scan-input, link-input and SRAM-input paths (-41.4 ps at SS
+  on 3 endpoints, -23.8 ps at FF on 37) and on the shift path into the TDO
+  register. Paths across the slice boundaries keep at least +7.9 ps of
+  hold, and functional setup is +3.4 ps.
 
 ## Layout of the repository
 
