@@ -121,4 +121,7 @@ top's core registers with 123.7 ps of skew, and the slices' registers 2 to
 read functional setup +3.4 ps at SS, hold -41.4 ps at SS on 3 endpoints and
 -23.8 ps at FF on 37, all on the top's own scan-input, link-input and
 SRAM-input paths, and shift setup -831.9 ps into the TDO register. Paths
-across the slice boundaries keep at least +7.9 ps of hold.
+across the slice boundaries keep at least +7.9 ps of hold. ``make
+gate-workload`` ran the workload batch on the routed netlists of the top
+and the slices in 5 minutes: 6,249 cycles, 632 stall cycles and the stalls
+610, 610, 628 and 632 of each slice, as in the RTL and the model.
