@@ -210,9 +210,9 @@ top-slice-stamp:
 
 # The routed top is repaired once with its extracted parasitics: slew with
 # the platform's buffers, setup by sizing, then hold within the setup that
-# the link inputs keep (r15 lost 143.6 ps there). One round takes the top's
-# detailed routing about 45 minutes, so the top has no second round; its
-# first round routes only the nets that it touched. Sign-off reads the eco
+# the link inputs keep (r15 lost 143.6 ps there). Every signal net is routed
+# again along the kept guides, since routing only the touched nets stopped
+# at DRT-1231 (r18, r20). The top has one round. Sign-off reads the eco
 # variant. ECO_THREADS gives the round its own thread count.
 BVH_BUILDER_ECO = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/eco
 ECO_THREADS    ?= $(BVH_BUILDER_THREADS)
@@ -224,7 +224,7 @@ top-eco: top-final
 $(BVH_BUILDER_ECO)/6_final.gds: $(BVH_BUILDER_RESULTS)/6_final.odb flow/common/eco.tcl $(TOP_SLICE_STAMP)
 	mkdir -p $(BVH_BUILDER_ECO)
 	cd $(BVH_BUILDER_RESULTS) && cp $(ECO_FILES) $(BVH_BUILDER_ECO)/
-	ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_SETUP_REPAIR=1 ECO_PADDING=1 ECO_NEIGHBOUR_SITES=2 \
+	ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_SETUP_REPAIR=1 ECO_PADDING=1 ECO_REROUTE_ALL=1 \
 	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco do-6_report do-gds

@@ -259,14 +259,12 @@ check_placement -verbose
 # The nets of every new, moved or resized cell lose their wires and are
 # routed again.
 set touched $rerouted
-set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} {
         continue
     }
-    lappend changed $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -275,48 +273,6 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 940 "eco: [dict size $touched] nets routed again"
-
-# The top's first rounds stopped at DRT-1231 on the scan-enable pin of an
-# unchanged register beside a new cell, whose net kept its wires (r18).
-# ECO_NEIGHBOUR_SITES routes again the signal nets of every cell that lies
-# within that many sites of a changed cell in its row. Clock nets keep their
-# wires, so that the tree stays as it was timed.
-if {[info exists ::env(ECO_NEIGHBOUR_SITES)]} {
-    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-    set reach [expr {$::env(ECO_NEIGHBOUR_SITES) * $site_width}]
-    set rows [dict create]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            dict lappend rows [[$inst getBBox] yMin] $inst
-        }
-    }
-    set neighbours [dict create]
-    foreach inst $changed {
-        set box [$inst getBBox]
-        if {![dict exists $rows [$box yMin]]} {
-            continue
-        }
-        foreach other [dict get $rows [$box yMin]] {
-            set other_box [$other getBBox]
-            if {$other ne $inst && [$other_box xMax] >= [$box xMin] - $reach
-                && [$other_box xMin] <= [$box xMax] + $reach} {
-                dict set neighbours [$other getName] $other
-            }
-        }
-    }
-    set extra 0
-    dict for {name inst} $neighbours {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
-                && ![dict exists $touched [$net getName]]} {
-                dict set touched [$net getName] $net
-                incr extra
-            }
-        }
-    }
-    utl::info FLW 948 "eco: [dict size $neighbours] cells beside changed ones add $extra nets to route again"
-}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -330,9 +286,11 @@ if {$incremental} {
     global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 }
 
-# Rerouting only the touched nets stopped at DRT-1231 on a scan enable pin
-# whose net was not touched, so every signal wire is routed again along the
-# guides that global routing keeps.
+# Rerouting only the touched nets stopped at DRT-1231 in the router's third
+# pass, each time on another register pin whose net kept its wires (r18,
+# r20), probably because pin access then sees the wires of other nets.
+# ECO_REROUTE_ALL clears every signal wire first and routes them all again
+# along the guides that global routing keeps, as the first routing did.
 if {[info exists ::env(ECO_REROUTE_ALL)]} {
     foreach net [$block getNets] {
         set wire [$net getWire]
@@ -341,36 +299,7 @@ if {[info exists ::env(ECO_REROUTE_ALL)]} {
         }
     }
 }
-# Should a pin still have no access point (DRT-1231), the nets of its cell
-# lose their wires too and detailed routing runs again, up to
-# ECO_ROUTE_ATTEMPTS times. Any other stop ends the round.
-set attempts 3
-if {[info exists ::env(ECO_ROUTE_ATTEMPTS)]} {
-    set attempts $::env(ECO_ROUTE_ATTEMPTS)
-}
-for {set attempt 1} {1} {incr attempt} {
-    set route_log $::env(REPORTS_DIR)/eco_route_$attempt.log
-    if {![catch {tee -file $route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]} message]} {
-        break
-    }
-    set listing [open $route_log]
-    set text [read $listing]
-    close $listing
-    if {$attempt >= $attempts || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text -> inst_name pin_name]} {
-        utl::error FLW 949 "eco: detailed routing stopped in attempt $attempt: $message"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        utl::error FLW 950 "eco: DRT-1231 names $inst_name, which is not in the block"
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    utl::warn FLW 951 "eco: $inst_name/$pin_name had no access point; its cell's nets are routed again"
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
