@@ -4,9 +4,18 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
+# The flow's list of barred cells is not applied when a database is loaded,
+# and slew repair of r20 strung HB1xp67 delay cells as repeaters.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Nets that the repair changes are estimated from placement, and every
+# other net keeps its extracted parasitics. Without an estimate, the repair
+# timed new nets with no wire, and hold cells placed far off cost r20
+# 62.9 ps of setup at sign-off.
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
@@ -191,6 +200,54 @@ foreach name $long_leaves {
     dict set rerouted [$feed getName] $feed
     utl::info FLW 945 [format "eco: %d of %d sinks of %s on clkbuf_split_%d at (%.2f, %.2f)" \
         [llength $far] [llength $places] $name $splits [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+}
+
+# An output port must be driven through a buffer of its own. The chain
+# reorder of the tree stage moves a chain's end port onto the new last
+# register's output, which also drives logic (r20), so such a port gets a
+# buffer beside its pin.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            incr loads
+        }
+    }
+    if {$driver eq "NULL" || [llength [$net getBTerms]] > 1} {
+        continue
+    }
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {$loads == 0 && ([string match BUF* $driver_master] || [string match HB* $driver_master])} {
+        continue
+    }
+    set port_net [odb::dbNet_create $block port_net_[incr port_buffers]]
+    set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$port_buffers]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    lassign [center [$bterm getBBox]] pin_x pin_y
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set rerouted [$net getName] $net
+    dict set rerouted [$port_net getName] $port_net
+    utl::info FLW 946 "eco: [$bterm getName] driven by $driver_master with $loads other loads gets port_buffer_$port_buffers"
+}
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
 # Slew repair keeps to the platform's buffers. Hold repair then takes the
