@@ -5,8 +5,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
 # The flow's list of barred cells is not applied when a database is loaded,
-# and slew repair of r20 strung HB1xp67 delay cells as repeaters.
-set_dont_use $::env(DONT_USE_CELLS)
+# and slew repair of r20 strung HB1xp67 delay cells as repeaters. The
+# slice's signed-off rounds ran without ECO_DONT_USE and ECO_ESTIMATE.
+if {[info exists ::env(ECO_DONT_USE)]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
 
 # Nets that the repair changes are estimated from placement, and every
 # other net keeps its extracted parasitics. Without an estimate, the repair
@@ -15,7 +18,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set estimate [info exists ::env(ECO_ESTIMATE)]
+if {$estimate} {
+    estimate_parasitics -placement
+}
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
@@ -211,7 +217,7 @@ set core [$block getCoreArea]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
+    if {![info exists ::env(ECO_PORT_BUFFERS)] || [$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
         continue
     }
     set driver NULL
@@ -245,9 +251,13 @@ foreach bterm [$block getBTerms] {
     dict set rerouted [$port_net getName] $port_net
     utl::info FLW 946 "eco: [$bterm getName] driven by $driver_master with $loads other loads gets port_buffer_$port_buffers"
 }
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+if {$port_buffers > 0} {
+    if {$estimate} {
+        estimate_parasitics -placement
+    }
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    }
 }
 
 # Slew repair keeps to the platform's buffers. Hold repair then takes the
