@@ -221,13 +221,15 @@ ECO_THREADS    ?= $(BVH_BUILDER_THREADS)
 top-eco: top-final
 	$(MAKE) --no-print-directory $(BVH_BUILDER_ECO)/6_final.gds
 
-$(BVH_BUILDER_ECO)/6_final.gds: $(BVH_BUILDER_RESULTS)/6_final.odb flow/common/eco.tcl $(TOP_SLICE_STAMP)
+$(BVH_BUILDER_ECO)/6_final.gds: $(BVH_BUILDER_RESULTS)/6_final.odb flow/common/eco.tcl flow/common/eco_fill.tcl $(TOP_SLICE_STAMP)
 	mkdir -p $(BVH_BUILDER_ECO)
 	cd $(BVH_BUILDER_RESULTS) && cp $(ECO_FILES) $(BVH_BUILDER_ECO)/
 	ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_SETUP_REPAIR=1 ECO_PADDING=1 ECO_REROUTE_ALL=1 \
 	    ECO_DONT_USE=1 ECO_ESTIMATE=1 ECO_PORT_BUFFERS=1 \
 	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco run \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_fill.tcl RUN_LOG_NAME_STEM=eco_fill
 	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco do-6_report do-gds
 
 # The routed top's picture in runs/ is written here.

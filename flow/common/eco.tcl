@@ -368,6 +368,14 @@ if {[info exists ::env(ECO_REROUTE_ALL)]} {
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
+# With placement estimates in the session, the round of r20 crashed
+# (signal 11) right after filler placement. The fill then runs in a session
+# of its own (eco_fill.tcl), from this database.
+if {$estimate} {
+    write_db $::env(RESULTS_DIR)/eco_routed.odb
+    exit
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -1,0 +1,100 @@
+=======================================
+r20: Top Routed Again and Its ECO Stage
+=======================================
+
+The top was routed again from its tree stage, which had been run again
+with the mended chain reorder (``make check-top-cones``: 0 of 10,716
+register cones changed). Its ECO stage then took three rounds before the
+database could be judged whole. The slice's whole run was repeated first,
+at commit 969d84a, and gave SIGNOFF PASS with every figure of r17 unchanged
+(``runs/signoff.csv`` did not move).
+
+Routing
+-------
+
+Detailed routing at eight threads took 70 minutes and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 713901 um.
+    Total number of vias = 600321.
+    [INFO DRT-0267] cpu time = 08:07:44, elapsed time = 01:07:04, memory = 25322.88 (MB), peak = 28573.72 (MB)
+
+On the routed database, before any repair, the ECO session read::
+
+    worst slack max 0.32
+    worst slack min -38.53
+    place11338/A                          320.00  659.80 -339.80 (VIOLATED)
+
+The slew misses are on the long nets from the chains' new last registers
+to the ``scan_out`` ports, and the hold misses on the link inputs
+(``prim_data`` to ``u_ingest_deal.store_data``).
+
+ECO rounds
+----------
+
+The table lists the three rounds.
+
+=====  ========  ===============================================  ==========================================================
+Round  Commit    Routing of the round                             Outcome
+=====  ========  ===============================================  ==========================================================
+A      969d84a   the 399 touched nets and 144 nets of cells       stopped in the router's third pass at DRT-1231 on
+                 beside them; on DRT-1231 the named cell's        ``u_ingest_deal.deal_bounds[23]/D``, and in its retry on
+                 nets again                                       ``u_run_merge.g_run[2].u_queue.g_entry[3].stored[3]/SE``
+                                                                  and ``u_emitter.g_queue[0].stored[24]/D``; stopped
+B      72ffc4d   every signal net along the kept guides           routed clean in 47 minutes at 14 threads (31.8 GB);
+                 (``ECO_REROUTE_ALL``)                            whole run FAIL on setup, slew and port buffers
+C      4d73f78   as B, with the barred cells applied, changed     see below
+                 nets estimated and port buffers
+=====  ========  ===============================================  ==========================================================
+
+Round A shows that rerouting only the touched nets cannot finish here:
+each stop names another register pin, none of them beside a changed
+cell, and each one the router met only when its third pass ripped up
+wires of the first routing. The likely cause is that pin access is
+computed among the existing wires of other nets. Round B clears every
+signal wire and routes them all again along the kept guides, as the first
+routing did, and met no such stop.
+
+The whole run on round B's database was stopped after 15 minutes, once
+its timing and electrical checks had failed::
+
+    FAIL  electrical   2 of 13 items passed, 350 s
+            fail slew/func/SS: 39 pins over; worst wire17257/A 0.6151 ns (at most 0.32)
+            fail capacitance/func/SS: 1 pins over; worst wire17258/Y 26.22 fF (at most 23.04)
+            fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_out[0], ...
+    FAIL  slack        35 of 36 items passed, 353 s
+            fail setup/func/SS: -0.062899 ns (at least 0), prim_data[66] to
+            u_ingest_deal.store_data[66]$_DFF_P_/D; 4 of 24021 endpoints miss
+
+Lock, size, structure, placement, crossings, equiv, design, grid,
+parasitics, corners, coverage, lvs, constrained, clocks, exceptions, sdc,
+power, bench and macros had passed by then. Crossings, equiv and the bench
+no longer show the reorder fault of r18.
+
+The failing setup path shows the cause::
+
+    1.1293 ^ prim_data[66] (in)
+    1.2622 ^ hold17282/Y (HB4xp67_ASAP7_75t_R)
+    1.4248 ^ wire17270/Y (HB1xp67_ASAP7_75t_R)
+    1.6768 ^ hold17283/Y (HB4xp67_ASAP7_75t_R)
+    1.7564 ^ input114/Y ... u_ingest_deal.store_data[66]$_DFF_P_/D
+
+Three faults of the ECO script lie behind it, each mended in round C:
+
+1. The flow's list of barred cells is applied by each stage's own script,
+   and the ECO script did not apply it, so slew repair used
+   ``HB1xp67`` delay cells as repeaters (31 of the round's 44 slew
+   buffers). ``ECO_DONT_USE`` applies it.
+2. With the extracted parasitics read and no estimate set, the repair
+   timed every net that it changed with no wire (``EST-0027 no estimated
+   parasitics. Using wire load models``). Hold cells legalized away from
+   their nets then looked free of setup cost. ``ECO_ESTIMATE`` estimates
+   changed nets from placement, and every other net keeps its extraction.
+3. The mended chain reorder moves each chain's end port onto the new last
+   register's output, which also drives logic, so every ``scan_out`` port
+   met logic with no buffer. ``ECO_PORT_BUFFERS`` gives such a port a
+   buffer beside its pin; round C inserted ten.
+
+The three settings are set by the top's ECO rule only, because the slice's
+signed-off rounds ran without them and ``make`` must rebuild that database
+as it was signed off.
