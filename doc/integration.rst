@@ -36,7 +36,7 @@ Item                       Value
 Die                        397.008 by 330.480 um
 Core margin                2.16 um on every edge
 Aspect                     1.2:1
-Utilization                54%; 54.05% on the routed layout of run r18
+Utilization                54%; 54.03% on the routed layout of run r20
 Orientation in the chip    R0, with the pin edges of Section 3.1
 =========================  ==============================================
 
@@ -595,9 +595,12 @@ source.
 ==============
 
 The builder is not signed off. The slice's whole run gave SIGNOFF PASS
-(run r17). The top's routed database was run whole before its ECO round
-(run r18) and is open, and every item open after it stands with its figure
-in the open-item list of the sign-off configuration (``signoff/pending``).
+(runs r17 and r20). The top's database after its ECO stage has not yet
+passed a whole run (run r20), and every item open after it stands with its
+figure in the open-item list of the sign-off configuration
+(``signoff/pending``). The insertion delays of Section 4.2 and the top's
+IR figure of Section 3.3 come from run r18 and will be measured again on
+the final database.
 The open items of integration are the following:
 
 * The LEF outline is one rectangle round the keep-out (Section 9).

@@ -98,3 +98,41 @@ Three faults of the ECO script lie behind it, each mended in round C:
 The three settings are set by the top's ECO rule only, because the slice's
 signed-off rounds ran without them and ``make`` must rebuild that database
 as it was signed off.
+
+Round C applied the three fixes. It gave all ten ``scan_out`` ports a
+buffer (each had been left on a register output with one to six logic
+loads), inserted 70 slew buffers and 22 hold buffers, and read +15.96 ps of
+setup and +10.12 ps of hold at the end of its repair. Detailed routing
+ended clean in 51 minutes at 12 threads, and the session then crashed
+before it wrote its database::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DPL-0001] Placed 221506 filler instances.
+    Signal 11 received
+     2# odb::dbWire::destroy(odb::dbWire*) in /usr/local/bin/openroad.bin
+
+Round B ran the same fill and connection steps in its session without the
+placement estimates and did not crash, so the estimates are the likely
+trigger. With ``ECO_ESTIMATE`` the ECO script now writes the routed
+database and stops, and ``flow/common/eco_fill.tcl`` places the fill and
+connects the supplies in a session of its own. Round D, with this change,
+was running when this record was written; its results are not part of
+this record.
+
+What was not run
+----------------
+
+No whole run has judged a top database after its ECO stage to the end:
+round B's run was stopped after 15 minutes, and rounds C and D wrote no
+database within this record. DRC, routing, IR, mutants, the RTL proof and
+the gate-level simulation of the final netlist were therefore not run on
+any r20 top database, nor were the top's own checks (scan shift, flat
+timing, clock report, gate-level workload and the SLVT count of its ECO
+netlist). A flat-timing run that started while round C overwrote the
+database failed on 351 drivers without parasitics, as it must on a netlist
+and parasitics that do not match.
+
+The hand-off target was run as a trial on the routed top before its ECO
+stage (``HANDOFF_TOP_DB`` set to the base database). It wrote every view of
+both levels, and the LEF of the top had the keep-out cut from eight
+obstructions (M1 to M4 and the implant layers).

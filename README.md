@@ -11,7 +11,7 @@ a JTAG-style test port. The block is implemented on ASAP7 without SLVT cells at
 
 ![Routed top](runs/bvh_builder_routed.png)
 
-The picture shows the routed top (r18): the four slices (green) in an L
+The picture shows the routed top after ECO round B (r20): the four slices (green) in an L
 along the north and east edges, the eight bounds-store SRAMs in the
 south-west and the node SRAM in the south-east corner (blue), the monitor
 keep-out (red), the top's own cells (dark blue) and the M9 supply straps
@@ -31,33 +31,27 @@ outlines were derived again at freeze from the routed cell areas of r15 at
 330.480 um (1.2013:1).
 
 The slice is signed off: its whole run on the database after its two ECO
-rounds gave SIGNOFF PASS (r17, commit 3edac12). The top is not signed off.
-It was routed on the final slice's views (r18), but its ECO round stopped in
-detailed routing (DRT-1231 on one scan-enable pin), and its routed database
-holds a fault of the chain reorder, which handed the logic load of one
-register's QN to another register (`request_wdata[27]` reads
-`instruction_shift[1]`). The reorder is mended and checked
-(`scripts/compare_cones.py`): the top's tree stage, run again on the same
-placement, changes none of the 10,716 registers' input cones and needs 3,639
-hold buffers, and its routing was still running when this was written. The whole run on the top's routed database before its ECO round is a
-diagnostic run (r18, 59 minutes, SIGNOFF FAIL):
+rounds gave SIGNOFF PASS (r17, commit 3edac12), and the same run repeated
+at commit 969d84a gave the same verdict and figures (r20).
 
-- It fails on the reorder fault in crossings, equiv, rtl and gate-level
-  simulation of the final netlist, each at that one register. Apart from
-  it, the RTL proof matches every register, `u_ingest_deal.link_ready`
-  among them, now that
-  synthesis keeps the state encoding, and equiv needs no row at the slices'
-  pins, since the chains no longer rewire them.
-- It is open on what the ECO round mends: setup -3.8 ps at SS on 6
-  endpoints, hold -18.1 ps at SS and -17.9 ps at FF on 19, and data slew on
-  55 pins (478.9 ps at SS), most of them scan inputs that the reorder
-  lengthened.
-- Clock slew from the tree as built (38.3 ps), IR drop with every slice's
-  power read (1.25%), the slice's LEF and level, shift setup into the TDO
-  register, DRC, LVS, routing, placement, grid, power, goals, mutants and
-  the bench pass. Its other failures were rows of the open-item list that
-  nothing failed under any more, and the sdc check's shift budget of
-  `scan_in[9]`, which the configuration now states as the checks require.
+The top is not signed off. It was routed again from its tree stage with the
+mended chain reorder (r20, 0 router violations), and its ECO stage has not
+yet given a database that was judged whole:
+
+- Rerouting only the nets that the ECO touched stopped at DRT-1231 on
+  three more register pins (round A). The stage now routes every signal
+  net again along the kept guides, which routed clean twice.
+- The whole run on round B's database failed on setup at SS (-62.9 ps,
+  `prim_data[66]` to `u_ingest_deal.store_data[66]`, 4 endpoints), on data
+  slew (615.1 ps on 39 pins) and on four `scan_out` ports that meet logic
+  with no buffer. Hold met at SS (+14.5 ps) and FF (+6.8 ps), and the
+  crossings, equiv, LVS, bench, power, grid and clock checks passed. The
+  causes lay in the ECO script (barred cells not applied, changed nets
+  timed with no wire, and unbuffered chain-end ports after the reorder),
+  and each is mended.
+- Round C, with those fixes, routed clean and then crashed after filler
+  placement, before it wrote its database. The fill now runs in a session
+  of its own. Round D was running when this was written.
 
 Every open item stands in `signoff/pending`. The table compares the targets
 with the measured results; each figure names its run record in `runs/` and
@@ -65,46 +59,53 @@ the commit of the scripts that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Batch time, 2,048 primitives, conflict-free | 6,200 cycles | 5,617 (6,249 less 632 stall cycles) | `bvh_builder_tb` workload, r18, d022122 |
+| Batch time, 2,048 primitives, conflict-free | 6,200 cycles | 5,617 (6,249 less 632 stall cycles) | `bvh_builder_tb` workload, r18, d022122; passed again in r20 |
 | Grouped-key emitter pattern, conflict-free | 6,200 cycles | 6,035 | `bvh_builder_tb` emitter, r18, d022122 |
-| Coverage of lines and branches | 90% | slice passes; top 99.77% and 99.62% | r17; r18 |
-| SLVT instances | 0 in every netlist | 0 of 846,122 instances in the 9 netlists that exist (slice synthesized, routed and after ECO; top synthesized and routed); the top has no ECO netlist | `make slvt-final`, r18, d022122 |
-| Slice cells | 22,000 planned, 44,000 (`cells`) | 21,162 synthesized | r17, 3edac12 |
-| Top's own cells | 40,000 planned; the size check allows 48,000 (1.5 times `cells`) | 39,912 synthesized, 36,290 logic cells | r18, d022122 |
-| Die area | slice 11,780 to 12,255 um2; top 129,050 to 133,870 um2 | slice 12,017 um2; top 131,203 um2 | r17; r18 |
-| Utilization, routed | 54% within one point | slice 54.47%, top 54.05% | r17; r18 |
-| Outline | top 1.2:1, slices square | slice 109.62 um square, top 397.008 by 330.480 um (1.2013:1) | r17; r18 |
-| Monitor keep-out | 30 by 30 um at 0.40 W, 0.55 H, clear of slices | in place, 21.936 um from the nearest slice | `check_floorplan.py`, r18 |
-| Channels between slices | at most 12 um | 10.044 to 10.260 um | `check_floorplan.py`, r18 |
-| Setup at SS | no negative slack | slice +4.7 ps; top -3.8 ps on 6 endpoints before its ECO round | r17; r18 |
-| Hold | no negative slack | slice +13.8 ps at FF; top -18.1 ps at SS, -17.9 ps at FF on 19 endpoints before its ECO round | r17; r18 |
-| Clock slew at typical | 60 ps | slice 46.5 ps; top 38.3 ps, from the tree as built | r17; r18 |
-| Data slew at SS | Liberty's 320 ps | slice 239.9 ps; top 478.9 ps on 55 pins before its ECO round | r17; r18 |
+| Coverage of lines and branches | 90% | slice passes; top 99.77% and 99.62% | r20; r18, passed again in r20 |
+| SLVT instances | 0 in every netlist | 0 of 846,122 instances in the 9 netlists that existed in r18; not counted on the final top, which has no ECO netlist yet | `make slvt-final`, r18, d022122 |
+| Slice cells | 22,000 planned, 44,000 (`cells`) | 21,162 synthesized | r20, 969d84a |
+| Top's own cells | 40,000 planned; the size check allows 48,000 (1.5 times `cells`) | 39,912 synthesized, 36,290 logic cells | r18, d022122; size check passed again in r20 |
+| Die area | slice 11,780 to 12,255 um2; top 129,050 to 133,870 um2 | slice 12,017 um2; top 131,203 um2 | r20; r18 |
+| Utilization, routed | 54% within one point | slice 54.47%; top 54.03% after ECO round B | r17; r20 |
+| Outline | top 1.2:1, slices square | slice 109.62 um square, top 397.008 by 330.480 um (1.2013:1) | r17; r20 |
+| Monitor keep-out | 30 by 30 um at 0.40 W, 0.55 H, clear of slices | in place, 21.936 um from the nearest slice | `check_floorplan.py`, r20 |
+| Channels between slices | at most 12 um | 10.044 to 10.260 um | `check_floorplan.py`, r20 |
+| Setup at SS | no negative slack | slice +4.7 ps; top -62.9 ps on 4 endpoints after ECO round B | r20, 969d84a; r20, 72ffc4d |
+| Hold | no negative slack | slice +13.8 ps at FF; top +14.5 ps at SS and +6.8 ps at FF after ECO round B | r20 |
+| Clock slew at typical | 60 ps | slice 46.5 ps; top 38.3 ps, from the tree as built | r20; r18 |
+| Data slew at SS | Liberty's 320 ps | slice 239.9 ps; top 615.1 ps on 39 pins after ECO round B | r20 |
 | Insertion delay and skew (SS) | reported; skew target 16.3 ps between chain neighbours | slice 291.3 ps mean, 56.2 ps skew; top's port registers 619.6 ps mean, 206.6 ps register skew | `make clock-report-slice`, r17; sign-off, r18 |
-| Hold buffers after the tree | reported | slice 3,080; top 3,998 (8,874 in r15) | r17; r18 |
-| Static IR drop | slice 1%, top 2% | slice 0.33%; top VDD 1.16%, VSS 1.25%, every slice's power read | r17; r18 |
-| Power on the workload at TT | reported | slice 20.2 mW; top 134.8 mW with each slice's 20.2 mW read (r15's 53.8 mW read no slice run) | r17; r18 |
-| DRC, LVS, routing | clean | both levels clean (0 judged markers, 0 router violations) | r17; r18 |
-| Scan shift and captured-pattern unload | every chain | slice 8 chains, 0 bits wrong; top not run on r18 | `make scan-shift-slice`, r17 |
-| Gate-level workload from zero, random and four-state starts | as the RTL and the model | not run on r18; on r15's netlists the zero and random starts pass and the four-state start found the ingest fault | `make gate-workload`, r15 netlists |
-| Mutants, all and control | 85% and 70% | slice 93.3% and 100%; top 100% and 95% (one survivor, `order_valid` clear, shown by no port) | r17; r18 |
+| Hold buffers after the tree | reported | slice 3,080; top 3,639 (8,874 in r15) | r17; r20 |
+| Static IR drop | slice 1%, top 2% | slice 0.33%; top VDD 1.16%, VSS 1.25%, every slice's power read | r20; r18 |
+| Power on the workload at TT | reported | slice 20.2 mW; top 134.8 mW with each slice's 20.2 mW read (r15's 53.8 mW read no slice run) | r20; r18 |
+| DRC, LVS, routing | clean | slice clean; top LVS passed and the router left 0 violations after ECO round B, DRC not run on it (clean on r18) | r20; r18 |
+| Scan shift and captured-pattern unload | every chain | slice 8 chains, 0 bits wrong; top not run on a final netlist | `make scan-shift-slice`, r17 |
+| Gate-level workload from zero, random and four-state starts | as the RTL and the model | not run on a final top; on r15's netlists the zero and random starts pass and the four-state start found the ingest fault | `make gate-workload`, r15 netlists |
+| Mutants, all and control | 85% and 70% | slice 93.3% and 100%; top 100% and 95% (one survivor, `order_valid` clear, shown by no port) | r20; r18 |
 
 
 Open items that the table does not show:
 
-- The top must be built again from its tree stage with the mended chain
-  reorder, and its ECO round must get past DRT-1231 at
-  `u_node_output.g_slot[0].stored[223]/SE`, before the top can be signed
-  off on the database after its ECO stage.
+- The top's ECO stage must give a database that the whole run signs off.
+  Round D (every signal net rerouted, barred cells applied, changed nets
+  estimated, port buffers, fill in its own session) had not finished when
+  this was written.
 - The top's own checks (scan shift, flat timing, clock report and the
-  gate-level workload) were not run on r18, whose logic is known to
-  be wrong at one register. They stand in `signoff/pending`.
+  gate-level workload) have not run on a final top. They stand in
+  `signoff/pending`.
 - No `make signoff` has run from a clean checkout with these scripts. The
-  slice's figures come from its rebuild in this build folder (r17), and the
-  top's from a build whose tree stage ran the old reorder (r18).
-- The hand-off target (`make handoff`) builds the slice's views; the top's
-  need its database after the ECO stage, which does not exist yet. Release
-  1.0 is not declared.
+  slice's figures come from its rebuild in this build folder (r17, run
+  whole again in r20), and the top's from builds in the same folder.
+- The chain reorder of the top's tree stage leaves each `scan_out` port on
+  its new last register's output, beside that register's logic loads. The
+  ECO stage gives each such port a buffer of its own; the tree stage itself
+  is not yet changed.
+- The slice's signed-off ECO rounds ran without the barred-cell list and
+  without estimates for changed nets, which the top's ECO now uses. They
+  are kept as they ran, so that `make` rebuilds the signed-off slice.
+- The hand-off target (`make handoff`) builds the views of both levels; the
+  top's were built only from its routed database before the ECO stage, as a
+  trial. Release 1.0 is not declared.
 - The slice's chains keep the order of placement: the reorder was written
   while the slice was in routing, and the slice meets hold without it.
 - One top mutant survives, the `order_valid` clear in the merge, which no
@@ -147,7 +148,7 @@ off.
 | `make slice-place`, `make slice-final`, `make slice-eco`, `make slice-views` | slice to placement, to GDS, the two ECO rounds on the routed slice, and the views for the top (copied only where their content changed) |
 | `make slice-signoff`, `make top-signoff` | the whole `signoff` run of one level, recorded in `runs/signoff.csv` |
 | `make top-place`, `make top-final` | top to placement, and to GDS after the routed slice's views; a new slice LEF rebuilds the top from its floorplan |
-| `make top-eco` | the ECO round on the routed top: slew, setup by sizing, hold within setup (stopped at DRT-1231 in r18) |
+| `make top-eco` | the ECO round on the routed top: port buffers, slew, setup by sizing, hold within setup, every signal net routed again, fill in a session of its own |
 | `make slice-freeze-pins`, `make slice-rescale-pins` | write `flow/sort_slice/pin_places.tcl` from an unfrozen slice build, or carry the frozen pins to a new outline |
 | `make handoff` | the hand-off views of both levels from the databases after their ECO stages (integration notes, Section 12) |
 | `make check-top-cones` | every register's input cone of the top before and after its tree stage, which must match |
