@@ -30,6 +30,7 @@ r17  sort_slice   3edac12     sign-off        +4.7    0         +13.8  0        
 r18  bvh_builder  d022122     sign-off, diag  -3.8    -9.5      -18.1  0         0      8,020  rebuilt top; reorder fault and ECO stop open
 r19  both         d022122     CI              -       -         -      -         -      -      clean-checkout CI passes in 11.2 minutes
 r20  bvh_builder  72ffc4d     ECO, sign-off   -62.9   -106.6    +6.8   0         -      8,342  top ECO reroutes every net; fixes for round C
+r21  both         314605e     CI              -       -         -      -         -      -      clean-checkout CI passes in 13.2 minutes
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
 
 The top's WNS and hold of r10 are the flow's estimates after the clock tree,

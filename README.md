@@ -112,8 +112,8 @@ Open items that the table does not show:
   port can show: when a run's queue holds one record at its win, the clear
   changes nothing that the next cycle reads.
 
-A clean-checkout run of `.ci/run` passed in 11.2 minutes (r19, commit
-d022122).
+A clean-checkout run of `.ci/run` passed in 13.2 minutes (r21, commit
+314605e).
 
 ## Layout of the repository
 
