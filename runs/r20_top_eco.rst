@@ -4,8 +4,8 @@ r20: Top Routed Again and Its ECO Stage
 
 The top was routed again from its tree stage, which had been run again
 with the mended chain reorder (``make check-top-cones``: 0 of 10,716
-register cones changed). Its ECO stage then took three rounds before the
-database could be judged whole. The slice's whole run was repeated first,
+register cones changed). Its ECO stage took four rounds, and the last one's
+database has not yet been judged whole. The slice's whole run was repeated first,
 at commit 969d84a, and gave SIGNOFF PASS with every figure of r17 unchanged
 (``runs/signoff.csv`` did not move).
 
@@ -43,8 +43,9 @@ A      969d84a   the 399 touched nets and 144 nets of cells       stopped in the
                                                                   and ``u_emitter.g_queue[0].stored[24]/D``; stopped
 B      72ffc4d   every signal net along the kept guides           routed clean in 47 minutes at 14 threads (31.8 GB);
                  (``ECO_REROUTE_ALL``)                            whole run FAIL on setup, slew and port buffers
-C      4d73f78   as B, with the barred cells applied, changed     see below
+C      4d73f78   as B, with the barred cells applied, changed     routed clean, then crashed after filler placement
                  nets estimated and port buffers
+D      314605e   as C, with the fill in a session of its own      routed clean and filled; not yet judged whole
 =====  ========  ===============================================  ==========================================================
 
 Round A shows that rerouting only the touched nets cannot finish here:
@@ -115,16 +116,19 @@ Round B ran the same fill and connection steps in its session without the
 placement estimates and did not crash, so the estimates are the likely
 trigger. With ``ECO_ESTIMATE`` the ECO script now writes the routed
 database and stops, and ``flow/common/eco_fill.tcl`` places the fill and
-connects the supplies in a session of its own. Round D, with this change,
-was running when this record was written; its results are not part of
-this record.
+connects the supplies in a session of its own. Round D (commit 314605e)
+ran so: the same repair as round C, detailed routing clean in 54 minutes at
+12 threads (31.1 GB), and the fill session placed 221,506 filler cells
+and wrote the database. The routed floorplan check passed on it (54.03%
+utilization, every chain, pin and keep-out item). Its whole run had not
+started when this record was written.
 
 What was not run
 ----------------
 
 No whole run has judged a top database after its ECO stage to the end:
-round B's run was stopped after 15 minutes, and rounds C and D wrote no
-database within this record. DRC, routing, IR, mutants, the RTL proof and
+round B's run was stopped after 15 minutes, round C wrote no database, and
+round D's database was written at the end of this record's session. DRC, routing, IR, mutants, the RTL proof and
 the gate-level simulation of the final netlist were therefore not run on
 any r20 top database, nor were the top's own checks (scan shift, flat
 timing, clock report, gate-level workload and the SLVT count of its ECO

@@ -11,7 +11,7 @@ a JTAG-style test port. The block is implemented on ASAP7 without SLVT cells at
 
 ![Routed top](runs/bvh_builder_routed.png)
 
-The picture shows the routed top after ECO round B (r20): the four slices (green) in an L
+The picture shows the routed top after ECO round D (r20): the four slices (green) in an L
 along the north and east edges, the eight bounds-store SRAMs in the
 south-west and the node SRAM in the south-east corner (blue), the monitor
 keep-out (red), the top's own cells (dark blue) and the M9 supply straps
@@ -51,7 +51,8 @@ yet given a database that was judged whole:
   and each is mended.
 - Round C, with those fixes, routed clean and then crashed after filler
   placement, before it wrote its database. The fill now runs in a session
-  of its own. Round D was running when this was written.
+  of its own, and round D routed clean (0 violations), wrote its database
+  and passed the routed floorplan check. It has not been run whole.
 
 Every open item stands in `signoff/pending`. The table compares the targets
 with the measured results; each figure names its run record in `runs/` and
@@ -88,8 +89,8 @@ Open items that the table does not show:
 
 - The top's ECO stage must give a database that the whole run signs off.
   Round D (every signal net rerouted, barred cells applied, changed nets
-  estimated, port buffers, fill in its own session) had not finished when
-  this was written.
+  estimated, port buffers, fill in its own session) wrote its database at
+  the end of this work, and its whole run is the next step.
 - The top's own checks (scan shift, flat timing, clock report and the
   gate-level workload) have not run on a final top. They stand in
   `signoff/pending`.
