@@ -121,7 +121,19 @@ ran so: the same repair as round C, detailed routing clean in 54 minutes at
 12 threads (31.1 GB), and the fill session placed 221,506 filler cells
 and wrote the database. The routed floorplan check passed on it (54.03%
 utilization, every chain, pin and keep-out item). Its whole run had not
-started when this record was written.
+started when this record was written. A run of the timing and electrical
+checks alone (``--only parasitics,slack,electrical``) read::
+
+    fail hold/func/SS: -0.01088 ns (at least 0), prim_data[91] to
+         u_ingest_deal.store_data[91]$_DFF_P_/D; 3 of 24053 endpoints miss
+    fail hold/func/FF: -0.010188 ns (at least 0), prim_data[91] to
+         u_ingest_deal.store_data[91]$_DFF_P_/D; 9 of 24053 endpoints miss
+    fail slew/func/SS: 2 pins over; worst input121/A 0.3357 ns (at most 0.32)
+
+Setup and capacitance pass, and no port meets logic unbuffered. The round's
+own report read +10.12 ps of hold after its repair, so its session, which
+loads both corners, does not see the link-input misses that sign-off,
+one corner at a time, reads. That is the next cause to trace.
 
 What was not run
 ----------------

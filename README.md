@@ -52,7 +52,11 @@ yet given a database that was judged whole:
 - Round C, with those fixes, routed clean and then crashed after filler
   placement, before it wrote its database. The fill now runs in a session
   of its own, and round D routed clean (0 violations), wrote its database
-  and passed the routed floorplan check. It has not been run whole.
+  and passed the routed floorplan check. Its timing and electrical checks
+  (`--only parasitics,slack,electrical`) read setup met, hold -10.9 ps at
+  SS and -10.2 ps at FF on the link inputs (`prim_data[91]` to
+  `u_ingest_deal.store_data[91]`, up to 9 endpoints), and data slew of
+  335.7 ps on 2 pins. It has not been run whole.
 
 Every open item stands in `signoff/pending`. The table compares the targets
 with the measured results; each figure names its run record in `runs/` and
@@ -71,10 +75,10 @@ the commit of the scripts that made it.
 | Outline | top 1.2:1, slices square | slice 109.62 um square, top 397.008 by 330.480 um (1.2013:1) | r17; r20 |
 | Monitor keep-out | 30 by 30 um at 0.40 W, 0.55 H, clear of slices | in place, 21.936 um from the nearest slice | `check_floorplan.py`, r20 |
 | Channels between slices | at most 12 um | 10.044 to 10.260 um | `check_floorplan.py`, r20 |
-| Setup at SS | no negative slack | slice +4.7 ps; top -62.9 ps on 4 endpoints after ECO round B | r20, 969d84a; r20, 72ffc4d |
-| Hold | no negative slack | slice +13.8 ps at FF; top +14.5 ps at SS and +6.8 ps at FF after ECO round B | r20 |
+| Setup at SS | no negative slack | slice +4.7 ps; top met after ECO round D (-62.9 ps after round B) | r20, 969d84a; r20, 314605e |
+| Hold | no negative slack | slice +13.8 ps at FF; top -10.9 ps at SS and -10.2 ps at FF on up to 9 link-input endpoints after ECO round D (+6.8 ps at FF after round B) | r20 |
 | Clock slew at typical | 60 ps | slice 46.5 ps; top 38.3 ps, from the tree as built | r20; r18 |
-| Data slew at SS | Liberty's 320 ps | slice 239.9 ps; top 615.1 ps on 39 pins after ECO round B | r20 |
+| Data slew at SS | Liberty's 320 ps | slice 239.9 ps; top 335.7 ps on 2 pins after ECO round D (615.1 ps on 39 after round B) | r20 |
 | Insertion delay and skew (SS) | reported; skew target 16.3 ps between chain neighbours | slice 291.3 ps mean, 56.2 ps skew; top's port registers 619.6 ps mean, 206.6 ps register skew | `make clock-report-slice`, r17; sign-off, r18 |
 | Hold buffers after the tree | reported | slice 3,080; top 3,639 (8,874 in r15) | r17; r20 |
 | Static IR drop | slice 1%, top 2% | slice 0.33%; top VDD 1.16%, VSS 1.25%, every slice's power read | r20; r18 |
