@@ -208,24 +208,48 @@ top-slice-stamp:
 	if cmp -s $(TOP_SLICE_STAMP).new $(TOP_SLICE_STAMP); then rm $(TOP_SLICE_STAMP).new; \
 	else mv $(TOP_SLICE_STAMP).new $(TOP_SLICE_STAMP); fi
 
-# The routed top is repaired once with its extracted parasitics: slew with
-# the platform's buffers, setup by sizing, then hold within the setup that
-# the link inputs keep (r15 lost 143.6 ps there). Every signal net is routed
-# again along the kept guides, since routing only the touched nets stopped
-# at DRT-1231 (r18, r20). The top has one round. Sign-off reads the eco
-# variant. ECO_THREADS gives the round its own thread count.
-BVH_BUILDER_ECO = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/eco
+# The routed top is repaired twice with its extracted parasitics. The first
+# round repairs slew with the platform's buffers, setup by sizing, then hold
+# within the setup that the link inputs keep (r15 lost 143.6 ps there).
+# Every signal net is routed again along the kept guides, since routing only
+# the touched nets stopped at DRT-1231 (r18, r20). Its session read +10.12
+# ps of hold after repair, and its routed database 10.9 ps short on the link
+# inputs at sign-off (round D, r20): the repair's new nets were timed from
+# placement estimates. The second round starts from the first round's own
+# extraction, so it sees those misses, and mends them. Sign-off reads the
+# eco variant. ECO_THREADS gives the rounds their own thread count.
+BVH_BUILDER_ECO1 = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/eco1
+BVH_BUILDER_ECO  = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/eco
 ECO_THREADS    ?= $(BVH_BUILDER_THREADS)
 
 .PHONY: top-eco
 top-eco: top-final
 	$(MAKE) --no-print-directory $(BVH_BUILDER_ECO)/6_final.gds
 
-$(BVH_BUILDER_ECO)/6_final.gds: $(BVH_BUILDER_RESULTS)/6_final.odb flow/common/eco.tcl flow/common/eco_fill.tcl $(TOP_SLICE_STAMP)
-	mkdir -p $(BVH_BUILDER_ECO)
-	cd $(BVH_BUILDER_RESULTS) && cp $(ECO_FILES) $(BVH_BUILDER_ECO)/
+$(BVH_BUILDER_ECO1)/6_final.gds: $(BVH_BUILDER_RESULTS)/6_final.odb flow/common/eco.tcl flow/common/eco_fill.tcl $(TOP_SLICE_STAMP)
+	mkdir -p $(BVH_BUILDER_ECO1)
+	cd $(BVH_BUILDER_RESULTS) && cp $(ECO_FILES) $(BVH_BUILDER_ECO1)/
 	ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_SETUP_REPAIR=1 ECO_PADDING=1 ECO_REROUTE_ALL=1 \
 	    ECO_DONT_USE=1 ECO_ESTIMATE=1 ECO_PORT_BUFFERS=1 \
+	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco1 run \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco1 run \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_fill.tcl RUN_LOG_NAME_STEM=eco_fill
+	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco1 do-6_report do-gds
+
+# The second round's slew margin of 5% keeps it to the pins near the limit.
+# Its session reads the link-input hold 10 ps worse than sign-off (-20.6
+# against -10.9 ps), and a hold margin of 15 ps touched 193 endpoints; 8 ps
+# keeps it to about twenty. Setup is sized up to a margin of 10 ps, since
+# the worst path (+6.7 ps, an SRAM read into the test port) moves when its
+# wires are routed again. Routing only the touched nets stopped at DRT-1231
+# on untouched register pins four times in a row (r22), each stop after up
+# to 15 minutes, so this round too routes every signal net again.
+$(BVH_BUILDER_ECO)/6_final.gds: $(BVH_BUILDER_ECO1)/6_final.gds
+	mkdir -p $(BVH_BUILDER_ECO)
+	cd $(BVH_BUILDER_ECO1) && cp $(ECO_FILES) $(BVH_BUILDER_ECO)/
+	ECO_SLEW_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=10 ECO_SETUP_REPAIR=1 ECO_PADDING=1 ECO_REROUTE_ALL=1 \
+	    ECO_DONT_USE=1 ECO_ESTIMATE=1 \
 	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco run \
@@ -276,6 +300,7 @@ include flow/common/handoff.mk
 FINAL_NETLISTS = $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.odb \
                  $(SLICE_ECO)/6_final.v $(SLICE_ECO)/6_final.odb \
                  $(BVH_BUILDER_RESULTS)/1_2_yosys.v $(BVH_BUILDER_RESULTS)/6_final.v $(BVH_BUILDER_RESULTS)/6_final.odb \
+                 $(BVH_BUILDER_ECO1)/6_final.v $(BVH_BUILDER_ECO1)/6_final.odb \
                  $(BVH_BUILDER_ECO)/6_final.v $(BVH_BUILDER_ECO)/6_final.odb
 
 OWN_SIGNOFF_CHECKS = slvt-final check-slice-routed check-top-routed \

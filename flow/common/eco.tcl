@@ -30,6 +30,7 @@ puts "eco: before repair"
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay min -group_path_count 5 -format end
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -251,7 +252,10 @@ foreach bterm [$block getBTerms] {
     dict set rerouted [$port_net getName] $port_net
     utl::info FLW 946 "eco: [$bterm getName] driven by $driver_master with $loads other loads gets port_buffer_$port_buffers"
 }
-if {$port_buffers > 0} {
+# Removing the fillers leaves the estimator with invalid parasitics, and
+# repair_design then stops at EST-0104 unless they are estimated again, as
+# a round with port buffers did anyway.
+if {$port_buffers > 0 || $estimate} {
     if {$estimate} {
         estimate_parasitics -placement
     }
@@ -366,7 +370,52 @@ if {[info exists ::env(ECO_REROUTE_ALL)]} {
         }
     }
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# With the other nets' wires kept, the router can stop at DRT-1231 on a pin
+# whose net was not touched: a net with wires that a routing window rips up
+# needs an access point of each of its pins inside that window. With
+# ECO_ROUTE_RETRIES, the named pin's net loses its wires as well and routing
+# starts again, at most that many times; the same pin twice takes every net
+# of its cell.
+set retries 0
+if {[info exists ::env(ECO_ROUTE_RETRIES)]} {
+    set retries $::env(ECO_ROUTE_RETRIES)
+}
+set stopped_pins {}
+for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$attempt >= $retries || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+        error $message
+    }
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 948 "eco: no instance for the stopped pin $pin_name"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    set nets [list [$iterm getNet]]
+    if {[lsearch -exact $stopped_pins $pin_name] >= 0} {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend nets $net
+            }
+        }
+    }
+    lappend stopped_pins $pin_name
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    utl::info FLW 949 "eco: routing stopped at $pin_name; [llength $nets] nets lose their wires, attempt [expr {$attempt + 2}]"
+}
 
 # With placement estimates in the session, the round of r20 crashed
 # (signal 11) right after filler placement. The fill then runs in a session
