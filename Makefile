@@ -217,8 +217,11 @@ top-slice-stamp:
 # inputs at sign-off (round D, r20): the repair's new nets were timed from
 # placement estimates. The second round starts from the first round's own
 # extraction, so it sees those misses, and mends them. Sign-off reads the
-# eco variant. ECO_THREADS gives the rounds their own thread count.
+# eco2 variant. A last stage swaps cells for their low-threshold twins where
+# setup or slew still misses, without moving a cell or a wire, and sign-off
+# reads its eco variant. ECO_THREADS gives the rounds their own thread count.
 BVH_BUILDER_ECO1 = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/eco1
+BVH_BUILDER_ECO2 = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/eco2
 BVH_BUILDER_ECO  = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/eco
 ECO_THREADS    ?= $(BVH_BUILDER_THREADS)
 
@@ -245,15 +248,28 @@ $(BVH_BUILDER_ECO1)/6_final.gds: $(BVH_BUILDER_RESULTS)/6_final.odb flow/common/
 # wires are routed again. Routing only the touched nets stopped at DRT-1231
 # on untouched register pins four times in a row (r22), each stop after up
 # to 15 minutes, so this round too routes every signal net again.
-$(BVH_BUILDER_ECO)/6_final.gds: $(BVH_BUILDER_ECO1)/6_final.gds
-	mkdir -p $(BVH_BUILDER_ECO)
-	cd $(BVH_BUILDER_ECO1) && cp $(ECO_FILES) $(BVH_BUILDER_ECO)/
+$(BVH_BUILDER_ECO2)/6_final.gds: $(BVH_BUILDER_ECO1)/6_final.gds
+	mkdir -p $(BVH_BUILDER_ECO2)
+	cd $(BVH_BUILDER_ECO1) && cp $(ECO_FILES) $(BVH_BUILDER_ECO2)/
 	ECO_SLEW_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=10 ECO_SETUP_REPAIR=1 ECO_PADDING=1 ECO_REROUTE_ALL=1 \
 	    ECO_DONT_USE=1 ECO_ESTIMATE=1 \
-	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco run \
+	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco2 run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
-	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco run \
+	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco2 run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_fill.tcl RUN_LOG_NAME_STEM=eco_fill
+	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco2 do-6_report do-gds
+
+# The second round's database read setup -2.2 ps on one SRAM read into the
+# test port and slew 324.8 ps on one pin at sign-off (r22): its repair had
+# sized that path to +12.7 ps and the wires routed again took it back. The
+# swap keeps 8 ps of setup, and undoes a swap that leaves a cell's outputs
+# less than 8 ps of hold.
+$(BVH_BUILDER_ECO)/6_final.gds: $(BVH_BUILDER_ECO2)/6_final.gds flow/common/eco_swap.tcl
+	mkdir -p $(BVH_BUILDER_ECO)
+	cd $(BVH_BUILDER_ECO2) && cp $(ECO_FILES) $(BVH_BUILDER_ECO)/
+	ECO_SWAP_SETUP_MARGIN=8 ECO_SWAP_HOLD_MARGIN=8 \
+	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco run \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap
 	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco do-6_report do-gds
 
 # The routed top's picture in runs/ is written here.
@@ -298,9 +314,11 @@ include flow/common/handoff.mk
 # project's own checks on the routed results. Every step runs even after a
 # failure, so that one run lists every miss.
 FINAL_NETLISTS = $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.odb \
+                 $(SLICE_ECO1)/6_final.v $(SLICE_ECO1)/6_final.odb \
                  $(SLICE_ECO)/6_final.v $(SLICE_ECO)/6_final.odb \
                  $(BVH_BUILDER_RESULTS)/1_2_yosys.v $(BVH_BUILDER_RESULTS)/6_final.v $(BVH_BUILDER_RESULTS)/6_final.odb \
                  $(BVH_BUILDER_ECO1)/6_final.v $(BVH_BUILDER_ECO1)/6_final.odb \
+                 $(BVH_BUILDER_ECO2)/6_final.v $(BVH_BUILDER_ECO2)/6_final.odb \
                  $(BVH_BUILDER_ECO)/6_final.v $(BVH_BUILDER_ECO)/6_final.odb
 
 OWN_SIGNOFF_CHECKS = slvt-final check-slice-routed check-top-routed \
