@@ -242,6 +242,31 @@ foreach {check side} {setup max hold min} {
     }
 }
 
+# Slew against Liberty's limits, flat: the slices' Liberty views give their
+# input pins no limit, so only here does a slice's first cell meet the slew
+# that the top's net gives it.
+with_output_to_variable slews {report_check_types -max_slew -violators}
+set slew_pins 0
+set slew_worst 0
+set slew_lines {}
+foreach text [split $slews "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $text -> pin limit slew slack]} {
+        incr slew_pins
+        if {$slack < $slew_worst} {
+            set slew_worst $slack
+        }
+        if {[llength $slew_lines] < $count} {
+            lappend slew_lines $text
+        }
+    } elseif {[string match "*VIOLATED*" $text]} {
+        fail "unparsed slew report line: $text"
+    }
+}
+lappend rows [format "%-8s %12.1f %12s %12d" slew $slew_worst - $slew_pins]
+if {$slew_pins > 0} {
+    lappend failures "slew over Liberty's limit on $slew_pins pins, worst by [format %.1f [expr {-$slew_worst}]] ps"
+}
+
 # ---------------------------------------------------------------------------
 # Slice boundary
 # ---------------------------------------------------------------------------
@@ -322,6 +347,7 @@ if {$block eq ""} {
 puts $channel "Derates are 0.95 early and 1.05 late, and 0.90 and 1.10 on SRAMs. Uncertainty is the SDC's."
 puts $channel ""
 puts $channel [format "%-8s %12s %12s %12s" Check "Worst (ps)" "TNS (ps)" Violations]
+puts $channel "For slew, Worst is the least slack against the limit and Violations counts pins."
 puts $channel [join $rows \n]
 puts $channel ""
 if {[llength $instances]} {
@@ -350,6 +376,11 @@ foreach {check side} {setup max hold min} {
     report_checks -path_delay $side -group_path_count $count -endpoint_path_count 1 \
         -fields {slew cap} -digits 1 >> $report
 }
+
+heading $report "Pins over their slew limit (worst $count)"
+set channel [open $report a]
+puts $channel [join $slew_lines \n]
+close $channel
 
 set channel [open $report a]
 if {[llength $failures]} {
