@@ -203,4 +203,18 @@ The table lists every finding with its severity and fix.
        out of the input share. Link-input hold must close at SS and FF with
        setup kept after the ECO.
      - the top's whole sign-off run on the database after the ECO stage, and
-       ``make flat-timing`` (r18)
+       ``make flat-timing`` (r18). In r23 the whole run meets hold (+17.2 ps
+       at SS, +1.2 ps at FF) with setup kept (+13.5 ps); flat timing still
+       misses it (-7.3 ps at SS, -11.8 ps at FF), since its mean arrival
+       takes in the slices' registers, and stays open.
+   * - R19
+     - The slices' Liberty views give their input pins no slew limit, and
+       their setup and hold constraints are scalars, so neither the top's
+       flow nor its whole run limits the slew into a slice. The top drives
+       the slices' first cells with up to 645.3 ps at SS against Liberty's
+       320 ps, mostly on the test port's memory-access bus (r22, r23).
+     - high
+     - Open: the slice's views are to carry an input slew limit, so that the
+       top's repair buffers those nets and its whole run checks them, and
+       the top is to be rebuilt from synthesis on them.
+     - ``make flat-timing``, which checks slew with the slices flat (r23)

@@ -36,7 +36,7 @@ Item                       Value
 Die                        397.008 by 330.480 um
 Core margin                2.16 um on every edge
 Aspect                     1.2:1
-Utilization                54%; 54.03% on the routed layout of run r20
+Utilization                54%; 54.03% on the routed layout of run r23
 Orientation in the chip    R0, with the pin edges of Section 3.1
 =========================  ==============================================
 
@@ -144,7 +144,7 @@ path. The 3% is shared out as listed below.
 Level        Share of the 3%     Measured from     Measured
 ===========  ==================  ================  ==================
 Slice        1%                  its M5 pins       0.33% (run r17)
-Top          2%                  its M9 pins       1.25% (run r18)
+Top          2%                  its M9 pins       1.25% (run r23)
 Chip         none                                  
 ===========  ==================  ================  ==================
 
@@ -189,21 +189,26 @@ clock pin of the builder earlier than those registers by the insertion delay
 below. Inside the builder, the slices' clock pins are driven early by the
 slices' own insertion delay, so the slices' registers meet the top's.
 
-The mean insertion delay from each clock pin to the builder's port registers
-is listed below, in ps. The figures are the sign-off command's from the
-routed top of run r18, before its ECO round; the rebuilt top will change
-them by a few ps.
+The mean insertion delay from each clock pin to the builder's own
+registers is listed below, in ps. The figures are the clock report's
+(``make clock-report-top``) on the routed top after its ECO stages, run
+r23, with the sign-off run's parasitics; the sign-off command's clock
+latency at SS on the same layout is 612.5 ps. Both modes share one tree.
 
 ===========  =======  ===========  ===========
 Clock        Mode     Slow (SS)    Fast (FF)
 ===========  =======  ===========  ===========
-core_clk     func     619.6        361.7
-core_clk     shift    619.6        361.7
-fab_clk      func     197.9        115.3
-fab_clk      shift    197.9        115.3
-tck          func     344.4        201.1
-tck          shift    344.4        201.1
+core_clk     func     612.5        357.5
+core_clk     shift    612.5        357.5
+fab_clk      func     196.8        114.3
+fab_clk      shift    196.8        114.3
+tck          func     348.4        202.0
+tck          shift    348.4        202.0
 ===========  =======  ===========  ===========
+
+The slices' registers are clocked at 511.1 to 617.4 ps at SS (301.0 to
+360.5 ps at FF): slices 1 and 3 run 80 and 102 ps ahead of the top's
+registers at SS (Section 14).
 
 The delivered Liberty views carry the same delays in their arcs, and each
 delivered SDC file states them for its mode in its header (Section 12).
@@ -594,13 +599,25 @@ source.
 14. Open Items
 ==============
 
-The builder is not signed off. The slice's whole run gave SIGNOFF PASS
-(runs r17 and r20). The top's database after its ECO stage has not yet
-passed a whole run (run r20), and every item open after it stands with its
-figure in the open-item list of the sign-off configuration
-(``signoff/pending``). The insertion delays of Section 4.2 and the top's
-IR figure of Section 3.3 come from run r18 and will be measured again on
-the final database.
+The builder is not signed off as a whole. Both levels have a SIGNOFF PASS
+from the sign-off command on their databases after their ECO stages (the
+slice in runs r17 and r20, the top in run r23), but the project's flat
+timing of the top fails on slew and hold, and no sign-off has run from a
+clean checkout. Every open item
+stands with its figure in the open-item list of the sign-off configuration
+(``signoff/pending``). The two that bear on integration:
+
+* The top drives the slices' input pins so that the slices' first cells see
+  up to 645.3 ps of slew at SS, against Liberty's 320 ps, mostly on the test
+  port's memory-access bus. The slices' Liberty views give their input pins
+  no slew limit, so a hierarchical check does not see it; the flat timing
+  of run r23 does.
+* With the slices flat, the mean clock arrival comes 24 ps earlier at SS
+  than at the top's own registers, because slices 1 and 3 are clocked 80 and
+  102 ps ahead, and the link inputs miss hold by up to 11.8 ps at FF when
+  the port budgets count from that mean. Against the top's own registers, as
+  the delivered views and Section 5 count, they meet hold (+1.2 ps at FF).
+
 The open items of integration are the following:
 
 * The LEF outline is one rectangle round the keep-out (Section 9).

@@ -31,6 +31,8 @@ r18  bvh_builder  d022122     sign-off, diag  -3.8    -9.5      -18.1  0        
 r19  both         d022122     CI              -       -         -      -         -      -      clean-checkout CI passes in 11.2 minutes
 r20  bvh_builder  72ffc4d     ECO, sign-off   -62.9   -106.6    +6.8   0         -      8,342  top ECO reroutes every net; fixes for round C
 r21  both         314605e     CI              -       -         -      -         -      -      clean-checkout CI passes in 13.2 minutes
+r22  bvh_builder  587842f     ECO, sign-off   -2.2    -2.2      +1.2   0         0      7,998  second ECO round meets hold; one setup, one slew miss
+r23  bvh_builder  fc5e678     sign-off        +13.5   0         +1.2   0         0      7,998  Vt swaps: top SIGNOFF PASS; flat timing fails
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
 
 The top's WNS and hold of r10 are the flow's estimates after the clock tree,

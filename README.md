@@ -11,11 +11,11 @@ a JTAG-style test port. The block is implemented on ASAP7 without SLVT cells at
 
 ![Routed top](runs/bvh_builder_routed.png)
 
-The picture shows the routed top after ECO round D (r20): the four slices (green) in an L
-along the north and east edges, the eight bounds-store SRAMs in the
-south-west and the node SRAM in the south-east corner (blue), the monitor
-keep-out (red), the top's own cells (dark blue) and the M9 supply straps
-(grey).
+The picture shows the routed top after its ECO stages (r23, commit
+fc5e678): the four slices (green) in an L along the north and east edges,
+the eight bounds-store SRAMs in the south-west and the node SRAM in the
+south-east corner (blue), the monitor keep-out (red), the top's own cells
+(dark blue) and the M9 supply straps (grey).
 
 ## Status
 
@@ -30,33 +30,35 @@ outlines were derived again at freeze from the routed cell areas of r15 at
 54% utilization: the slice is a 109.62 um square, and the top is 397.008 by
 330.480 um (1.2013:1).
 
-The slice is signed off: its whole run on the database after its two ECO
-rounds gave SIGNOFF PASS (r17, commit 3edac12), and the same run repeated
-at commit 969d84a gave the same verdict and figures (r20).
+Both levels have a SIGNOFF PASS from the `signoff` command on their
+databases after their ECO stages: the slice in r17 (commit 3edac12),
+repeated with the same figures in r20 (commit 969d84a), and the top in r23
+(commit fc5e678). The design is nevertheless not signed off as a whole, and
+release 1.0 is not declared, because:
 
-The top is not signed off. It was routed again from its tree stage with the
-mended chain reorder (r20, 0 router violations), and its ECO stage has not
-yet given a database that was judged whole:
+- The top drives the slices' input pins so that the slices' first cells
+  see up to 645.3 ps of slew at SS (168 pins over Liberty's 320 ps) and
+  574.1 ps at FF (79 pins), mostly on the test port's memory-access bus.
+  The whole run cannot see it, since the slices' Liberty views give their
+  input pins no slew limit; a probe (r22) and `make flat-timing` (r23) read
+  it. The cure is an input limit in the slice's views and the top rebuilt
+  from synthesis.
+- `make flat-timing` fails on hold at the link inputs (-7.3 ps at SS,
+  -11.8 ps at FF), which the whole run reads met (+1.2 ps at FF): with the
+  slices flat, their registers join the mean clock arrival that the port
+  budgets count from, and slices 1 and 3 are clocked 80 and 102 ps ahead of
+  the top's registers at SS. One path out of slice 2 misses hold by 0.6 ps
+  at FF.
+- No `make signoff` has run from a clean checkout. Each stage of the
+  figures below ran in this build folder from its own inputs; the whole
+  chain takes about seven hours here.
 
-- Rerouting only the nets that the ECO touched stopped at DRT-1231 on
-  three more register pins (round A). The stage now routes every signal
-  net again along the kept guides, which routed clean twice.
-- The whole run on round B's database failed on setup at SS (-62.9 ps,
-  `prim_data[66]` to `u_ingest_deal.store_data[66]`, 4 endpoints), on data
-  slew (615.1 ps on 39 pins) and on four `scan_out` ports that meet logic
-  with no buffer. Hold met at SS (+14.5 ps) and FF (+6.8 ps), and the
-  crossings, equiv, LVS, bench, power, grid and clock checks passed. The
-  causes lay in the ECO script (barred cells not applied, changed nets
-  timed with no wire, and unbuffered chain-end ports after the reorder),
-  and each is mended.
-- Round C, with those fixes, routed clean and then crashed after filler
-  placement, before it wrote its database. The fill now runs in a session
-  of its own, and round D routed clean (0 violations), wrote its database
-  and passed the routed floorplan check. Its timing and electrical checks
-  (`--only parasitics,slack,electrical`) read setup met, hold -10.9 ps at
-  SS and -10.2 ps at FF on the link inputs (`prim_data[91]` to
-  `u_ingest_deal.store_data[91]`, up to 9 endpoints), and data slew of
-  335.7 ps on 2 pins. It has not been run whole.
+The top's ECO stage now has three steps (r20, r22): a first round with
+every signal net routed again, a second round that starts from the first
+round's extraction (which shows the hold misses that the first round's
+placement estimates hid) and routes every net again, and a last step that
+swaps cells for their low-threshold twins in place, without moving a cell
+or a wire, where setup or slew still misses.
 
 Every open item stands in `signoff/pending`. The table compares the targets
 with the measured results; each figure names its run record in `runs/` and
@@ -64,43 +66,33 @@ the commit of the scripts that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Batch time, 2,048 primitives, conflict-free | 6,200 cycles | 5,617 (6,249 less 632 stall cycles) | `bvh_builder_tb` workload, r18, d022122; passed again in r20 |
-| Grouped-key emitter pattern, conflict-free | 6,200 cycles | 6,035 | `bvh_builder_tb` emitter, r18, d022122 |
-| Coverage of lines and branches | 90% | slice passes; top 99.77% and 99.62% | r20; r18, passed again in r20 |
-| SLVT instances | 0 in every netlist | 0 of 846,122 instances in the 9 netlists that existed in r18; not counted on the final top, which has no ECO netlist yet | `make slvt-final`, r18, d022122 |
+| Batch time, 2,048 primitives, conflict-free | 6,200 cycles | 5,617 (6,249 less 632 stall cycles) | `bvh_builder_tb` workload, r18, d022122; passed again in r23 |
+| Grouped-key emitter pattern, conflict-free | 6,200 cycles | 6,035 | `bvh_builder_tb` emitter, r18, d022122; passed again in r23 |
+| Coverage of lines and branches | 90% | slice passes; top 99.77% and 99.62% | r20; r18, passed again in r23 |
+| SLVT instances | 0 in every netlist | 0 of 1,635,412 instances in the 16 synthesized, routed and ECO netlists of both levels | `make slvt-final`, r23, fc5e678 |
 | Slice cells | 22,000 planned, 44,000 (`cells`) | 21,162 synthesized | r20, 969d84a |
-| Top's own cells | 40,000 planned; the size check allows 48,000 (1.5 times `cells`) | 39,912 synthesized, 36,290 logic cells | r18, d022122; size check passed again in r20 |
-| Die area | slice 11,780 to 12,255 um2; top 129,050 to 133,870 um2 | slice 12,017 um2; top 131,203 um2 | r20; r18 |
-| Utilization, routed | 54% within one point | slice 54.47%; top 54.03% after ECO round B | r17; r20 |
-| Outline | top 1.2:1, slices square | slice 109.62 um square, top 397.008 by 330.480 um (1.2013:1) | r17; r20 |
-| Monitor keep-out | 30 by 30 um at 0.40 W, 0.55 H, clear of slices | in place, 21.936 um from the nearest slice | `check_floorplan.py`, r20 |
-| Channels between slices | at most 12 um | 10.044 to 10.260 um | `check_floorplan.py`, r20 |
-| Setup at SS | no negative slack | slice +4.7 ps; top met after ECO round D (-62.9 ps after round B) | r20, 969d84a; r20, 314605e |
-| Hold | no negative slack | slice +13.8 ps at FF; top -10.9 ps at SS and -10.2 ps at FF on up to 9 link-input endpoints after ECO round D (+6.8 ps at FF after round B) | r20 |
-| Clock slew at typical | 60 ps | slice 46.5 ps; top 38.3 ps, from the tree as built | r20; r18 |
-| Data slew at SS | Liberty's 320 ps | slice 239.9 ps; top 335.7 ps on 2 pins after ECO round D (615.1 ps on 39 after round B) | r20 |
-| Insertion delay and skew (SS) | reported; skew target 16.3 ps between chain neighbours | slice 291.3 ps mean, 56.2 ps skew; top's port registers 619.6 ps mean, 206.6 ps register skew | `make clock-report-slice`, r17; sign-off, r18 |
+| Top's own cells | 40,000 planned; the size check allows 48,000 (1.5 times `cells`) | 39,912 synthesized, 36,290 logic cells | r18, d022122; size check passed again in r23 |
+| Die area | slice 11,780 to 12,255 um2; top 129,050 to 133,870 um2 | slice 12,017 um2; top 131,203 um2 | r20; r23 |
+| Utilization, routed | 54% within one point | slice 54.47%; top 54.03% | r17; r23 |
+| Outline | top 1.2:1, slices square | slice 109.62 um square, top 397.008 by 330.480 um (1.2013:1) | r17; r23 |
+| Monitor keep-out | 30 by 30 um at 0.40 W, 0.55 H, clear of slices | in place, 21.936 um from the nearest slice | `check_floorplan.py`, r23 |
+| Channels between slices | at most 12 um | 10.044 to 10.260 um | `check_floorplan.py`, r23 |
+| Setup at SS | no negative slack | slice +4.7 ps; top +13.5 ps (flat: +13.5 ps) | r20, 969d84a; r23, fc5e678 |
+| Hold | no negative slack | slice +13.8 ps at FF; top +17.2 ps at SS and +1.2 ps at FF; flat timing -7.3 ps at SS and -11.8 ps at FF on the link inputs, -0.6 ps at FF out of slice 2 | r20; r23, fc5e678 |
+| Clock slew at typical | 60 ps | slice 46.5 ps; top 44.6 ps, from the tree as built | r20; r23 |
+| Data slew at SS | Liberty's 320 ps | slice 239.9 ps; top within the limit at every pin that the whole run checks; 645.3 ps at the slices' first cells (168 pins), read flat | r20; r23 |
+| Insertion delay and skew (SS) | reported; skew target 16.3 ps between chain neighbours | slice 291.3 ps mean, 56.2 ps skew; top's registers 612.5 ps mean, 178.0 ps skew | `make clock-report-slice`, r17; `make clock-report-top`, r23 |
 | Hold buffers after the tree | reported | slice 3,080; top 3,639 (8,874 in r15) | r17; r20 |
-| Static IR drop | slice 1%, top 2% | slice 0.33%; top VDD 1.16%, VSS 1.25%, every slice's power read | r20; r18 |
-| Power on the workload at TT | reported | slice 20.2 mW; top 134.8 mW with each slice's 20.2 mW read (r15's 53.8 mW read no slice run) | r20; r18 |
-| DRC, LVS, routing | clean | slice clean; top LVS passed and the router left 0 violations after ECO round B, DRC not run on it (clean on r18) | r20; r18 |
-| Scan shift and captured-pattern unload | every chain | slice 8 chains, 0 bits wrong; top not run on a final netlist | `make scan-shift-slice`, r17 |
-| Gate-level workload from zero, random and four-state starts | as the RTL and the model | not run on a final top; on r15's netlists the zero and random starts pass and the four-state start found the ingest fault | `make gate-workload`, r15 netlists |
-| Mutants, all and control | 85% and 70% | slice 93.3% and 100%; top 100% and 95% (one survivor, `order_valid` clear, shown by no port) | r20; r18 |
+| Static IR drop | slice 1%, top 2% | slice 0.33%; top VDD 1.16%, VSS 1.25%, every slice's power read | r20; r23 |
+| Power on the workload at TT | reported | slice 20.2 mW; top 134.8 mW with each slice's 20.2 mW read (r15's 53.8 mW read no slice run) | r20; r23 |
+| DRC, LVS, routing | clean | slice clean; top clean, 0 router violations | r20; r23 |
+| Scan shift and captured-pattern unload | every chain | slice 8 chains, 0 bits wrong; top 10 chains, 0 bits wrong, chain 9's TDO register 4 of 4 | `make scan-shift-slice`, r17; `make scan-shift-top`, r23 |
+| Gate-level workload from zero, random and four-state starts | as the RTL and the model | passes on the final netlists | `make gate-workload`, r23 |
+| Mutants, all and control | 85% and 70% | slice 93.3% and 100%; top 100% and 95% (one survivor, `order_valid` clear, shown by no port) | r20; r18, mutants passed again in r23 |
 
 
 Open items that the table does not show:
 
-- The top's ECO stage must give a database that the whole run signs off.
-  Round D (every signal net rerouted, barred cells applied, changed nets
-  estimated, port buffers, fill in its own session) wrote its database at
-  the end of this work, and its whole run is the next step.
-- The top's own checks (scan shift, flat timing, clock report and the
-  gate-level workload) have not run on a final top. They stand in
-  `signoff/pending`.
-- No `make signoff` has run from a clean checkout with these scripts. The
-  slice's figures come from its rebuild in this build folder (r17, run
-  whole again in r20), and the top's from builds in the same folder.
 - The chain reorder of the top's tree stage leaves each `scan_out` port on
   its new last register's output, beside that register's logic loads. The
   ECO stage gives each such port a buffer of its own; the tree stage itself
@@ -108,9 +100,12 @@ Open items that the table does not show:
 - The slice's signed-off ECO rounds ran without the barred-cell list and
   without estimates for changed nets, which the top's ECO now uses. They
   are kept as they ran, so that `make` rebuilds the signed-off slice.
-- The hand-off target (`make handoff`) builds the views of both levels; the
-  top's were built only from its routed database before the ECO stage, as a
-  trial. Release 1.0 is not declared.
+- Routing only the nets that an ECO round touched stops at DRT-1231 on
+  pins of untouched nets in this top (r20, r22), so each top ECO round
+  routes every signal net again, about 55 minutes at 12 threads.
+- The hand-off target (`make handoff`) builds every view of both levels
+  from the databases after their ECO stages (r23). Release 1.0 is not
+  declared, for the reasons above.
 - The slice's chains keep the order of placement: the reorder was written
   while the slice was in routing, and the slice meets hold without it.
 - One top mutant survives, the `order_valid` clear in the merge, which no
@@ -153,7 +148,7 @@ off.
 | `make slice-place`, `make slice-final`, `make slice-eco`, `make slice-views` | slice to placement, to GDS, the two ECO rounds on the routed slice, and the views for the top (copied only where their content changed) |
 | `make slice-signoff`, `make top-signoff` | the whole `signoff` run of one level, recorded in `runs/signoff.csv` |
 | `make top-place`, `make top-final` | top to placement, and to GDS after the routed slice's views; a new slice LEF rebuilds the top from its floorplan |
-| `make top-eco` | the ECO round on the routed top: port buffers, slew, setup by sizing, hold within setup, every signal net routed again, fill in a session of its own |
+| `make top-eco` | the ECO stages of the routed top: a first round (port buffers, slew, setup by sizing, hold within setup, every signal net routed again, fill in a session of its own), a second round from the first round's extraction, and low-threshold swaps in place |
 | `make slice-freeze-pins`, `make slice-rescale-pins` | write `flow/sort_slice/pin_places.tcl` from an unfrozen slice build, or carry the frozen pins to a new outline |
 | `make handoff` | the hand-off views of both levels from the databases after their ECO stages (integration notes, Section 12) |
 | `make check-top-cones` | every register's input cone of the top before and after its tree stage, which must match |
@@ -162,7 +157,7 @@ off.
 | `make check-slice-routed`, `make check-top-routed` | floorplan, pin, layer and scan checks of a routed layout |
 | `make reset-x-slice`, `make reset-x-top` | four-state Icarus check that no control output is unknown after reset |
 | `make scan-shift-slice`, `make scan-shift-top` | shift a pattern through every scan chain of the level's netlist, and unload four captured patterns whole |
-| `make flat-timing` | setup and hold of the top with the slices flat, both modes, SS and FF |
+| `make flat-timing` | setup, hold and slew of the top with the slices flat, both modes, SS and FF |
 | `make clock-report-slice`, `make clock-report-top` | insertion delay and skew at the registers of each level |
 | `make gate-workload` | the workload batch on the gate-level netlists from zero, random and four-state starts, against the RTL and the model |
 
