@@ -33,6 +33,7 @@ r20  bvh_builder  72ffc4d     ECO, sign-off   -62.9   -106.6    +6.8   0        
 r21  both         314605e     CI              -       -         -      -         -      -      clean-checkout CI passes in 13.2 minutes
 r22  bvh_builder  587842f     ECO, sign-off   -2.2    -2.2      +1.2   0         0      7,998  second ECO round meets hold; one setup, one slew miss
 r23  bvh_builder  fc5e678     sign-off        +13.5   0         +1.2   0         0      7,998  Vt swaps: top SIGNOFF PASS; flat timing fails
+r24  both         997c465     CI              -       -         -      -         -      -      clean-checkout CI passes in 12.7 minutes
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
 
 The top's WNS and hold of r10 are the flow's estimates after the clock tree,

@@ -106,14 +106,19 @@ Open items that the table does not show:
 - The hand-off target (`make handoff`) builds every view of both levels
   from the databases after their ECO stages (r23). Release 1.0 is not
   declared, for the reasons above.
+- The top's tree clocks slices 1 and 3 80.1 and 101.5 ps ahead of its own
+  registers at SS (44.9 and 56.5 ps at FF), and slices 0 and 2 within
+  9 ps (`make clock-report-top`, r23). The whole run passes with it, but it
+  moves the flat mean arrival (see above); the next rebuild of the top is to
+  balance them.
 - The slice's chains keep the order of placement: the reorder was written
   while the slice was in routing, and the slice meets hold without it.
 - One top mutant survives, the `order_valid` clear in the merge, which no
   port can show: when a run's queue holds one record at its win, the clear
   changes nothing that the next cycle reads.
 
-A clean-checkout run of `.ci/run` passed in 13.2 minutes (r21, commit
-314605e).
+A clean-checkout run of `.ci/run` passed in 12.7 minutes (r24, commit
+997c465).
 
 ## Layout of the repository
 
