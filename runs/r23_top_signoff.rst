@@ -84,6 +84,14 @@ Clock report at SS (FF), mean insertion delay in ps: core_clk 612.5
 617.4 (301.0 to 360.5) at the four slices' registers, 657.4 (386.1) at the
 SRAMs; fab_clk 196.8 (114.3); tck 348.4 (202.0).
 
+A walk back from each slice's clock pin in the same timer (SS) shows why
+slices 1 and 3 are early. Each slice is clocked by its own buffer
+(``clkbuf_early_1`` to ``_4``), and the four buffers hang on one net that
+slew repair split into a chain of repeaters (``wire13545`` to
+``wire13561``). Slices 1 and 3 tap that chain three stages nearer the root
+than slices 0 and 2; their buffers' outputs arrive at 259.3 and 236.8 ps,
+against 349.7 and 335.2 ps for slices 0 and 2.
+
 What was not run
 ----------------
 

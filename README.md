@@ -108,9 +108,13 @@ Open items that the table does not show:
   declared, for the reasons above.
 - The top's tree clocks slices 1 and 3 80.1 and 101.5 ps ahead of its own
   registers at SS (44.9 and 56.5 ps at FF), and slices 0 and 2 within
-  9 ps (`make clock-report-top`, r23). The whole run passes with it, but it
-  moves the flat mean arrival (see above); the next rebuild of the top is to
-  balance them.
+  9 ps (`make clock-report-top`, r23). The slices' clock buffers
+  (`clkbuf_early_1` to `_4`) hang on one net that slew repair split into a
+  chain of repeaters (`wire13545` to `wire13561`), and slices 1 and 3 tap
+  it three stages nearer the root than slices 0 and 2 (259.3 and 236.8 ps
+  against 349.7 and 335.2 ps at their buffers' outputs, SS). The whole run
+  passes with it, but it moves the flat mean arrival (see above); the next
+  rebuild of the top is to feed each slice's buffer on a branch of its own.
 - The slice's chains keep the order of placement: the reorder was written
   while the slice was in routing, and the slice meets hold without it.
 - One top mutant survives, the `order_valid` clear in the merge, which no
