@@ -119,6 +119,12 @@ $(SLICE_ECO)/6_final.gds: $(SLICE_ECO1)/6_final.gds
 # when the routed database is newer.
 SLICE_VIEW_FILES = $(SLICE_RESULTS)/views.stamp
 
+# Every view's input pins take at most 288 ps of slew at each corner: the
+# cells' 320 ps less a tenth for the block's own wire from pin to first
+# cell. Without it the top drove the slices' first cells at up to 645.3 ps
+# (flat timing, r22), which the slices' views left unchecked.
+export VIEW_INPUT_MAX_TRANSITION = 288
+
 slice-views: slice-eco
 	$(MAKE) --no-print-directory $(SLICE_VIEW_FILES)
 
@@ -126,7 +132,7 @@ slice-views: slice-eco
 # the top's flow synthesizes again whenever a Liberty file is newer.
 SLICE_NEW_VIEWS = $(SLICE_RESULTS)/new_views
 
-$(SLICE_RESULTS)/views.stamp: $(SLICE_ECO)/6_final.gds \
+$(SLICE_RESULTS)/views.stamp: $(SLICE_ECO)/6_final.gds flow/common/liberty_input_slew.tcl \
                               flow/sort_slice/write_views.tcl constraints/sort_slice_func.sdc
 	rm -rf $(SLICE_NEW_VIEWS)
 	for corner in fast typical slow; do \

@@ -102,6 +102,12 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # clock gate 290 ps ahead of its enable registers (-204 ps after the tree).
 # The SRAMs join the register tree after it is built, as in the slice.
 export EARLY_CLOCK_MACROS     = sort_slice
+# Slew repair strings the slices' four clock buffers on one chain of
+# repeaters, and slices 1 and 3 tapped it 80.1 and 101.5 ps ahead of the
+# top's registers at SS (r23). Each slice pin is delayed by clock buffers to
+# the top's mean arrival less the slice's mean register insertion delay,
+# 291.3 ps at SS in the slice's clock report (r23).
+export EARLY_CLOCK_INSERTION  = 291
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list BUFx12_ASAP7_75t_L \

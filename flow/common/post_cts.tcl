@@ -361,13 +361,20 @@ source $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 report_clock_skew
 
+# Hardened blocks are then delayed to the top's mean arrival less their own
+# insertion delay, where their feed brings them earlier.
+set here [file dirname [info script]]
+if {[llength $::early_clock_pins] > 0 && [info exists ::env(EARLY_CLOCK_INSERTION)]} {
+    source $here/early_clock_balance.tcl
+    report_clock_skew
+}
+
 # ---------------------------------------------------------------------------
 # Port register lead and chain order
 # ---------------------------------------------------------------------------
 # Input port registers move to leaves ahead of the mean by their hold need,
 # and the chains are then regrouped by leaf, so that hold repair sees only
 # the paths that the tree cannot serve.
-set here [file dirname [info script]]
 if {[info exists ::env(PORT_CLOCK_LEAD)] && $::env(PORT_CLOCK_LEAD)} {
     source $here/port_clock_lead.tcl
 }

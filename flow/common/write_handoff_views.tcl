@@ -33,6 +33,8 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -scene $corner $out/${design}_$corner.lib
+source [file join [file dirname [info script]] liberty_input_slew.tcl]
+limit_input_slew $out/${design}_$corner.lib $::env(VIEW_INPUT_MAX_TRANSITION)
 if {$corner ne "slow"} {
     exit
 }

@@ -46,4 +46,6 @@ set_clock_latency -source 0 [all_clocks]
 set views $::env(VIEW_DIR)
 file mkdir $views
 write_timing_model -scene $corner $views/sort_slice_$corner.lib
+source [file join [file dirname [info script]] .. common liberty_input_slew.tcl]
+limit_input_slew $views/sort_slice_$corner.lib $::env(VIEW_INPUT_MAX_TRANSITION)
 write_abstract_lef -bloat_occupied_layers $views/sort_slice.lef
