@@ -250,6 +250,10 @@ The primitive budget of 470 ps assumes that the binning front end is
 adjacent to the west edge. The node budget of 590 ps allows for the wire
 across the GPU to the L2 write port.
 
+Every input of either level takes at most 288 ps of slew at each corner,
+and each delivered Liberty view states it as the pin's ``max_transition``.
+The budgets above are timed with a ``BUFx4`` driver at the pin.
+
 5.2 Shift mode
 --------------
 

@@ -629,6 +629,13 @@ the pin. In shift mode the slice inputs keep 65% of the 5,000 ps period outside
 latches that open on the falling edge, so only the second half of the period
 is left for the slice's own side and the next slice.
 
+The top drives every slice input with at most 288 ps of slew at each corner:
+the 320 ps limit of the kit's cells, less a tenth for the slice's own wire
+from the pin to its first cell. The slice's timing views state this limit on
+each input pin, so that the top's repair and its sign-off check it. Views
+without it let the top drive the slices' first cells with up to 645.3 ps at
+SS, which only flat timing showed (run r22).
+
 9.3 Top ports
 -------------
 
@@ -1063,8 +1070,14 @@ the root of the tree. The top's tree drives its own registers and clock
 gates and the SRAM clock pins. Each slice clock pin is held off the tree
 builder and fed from that root by a buffer of its own beside the pin, with
 repeaters on the long wires, so that it arrives ahead of the top's registers
-by about the slice's own insertion delay. The registers of the slice and of
-the top then meet in flat timing. This skew matters most at the slice
+by about the slice's own insertion delay. The four buffers share one chain of
+repeaters from the root, and a slice that taps it near the root comes early:
+slices 1 and 3 were clocked 80.1 and 101.5 ps ahead of the top's registers
+at SS in run r23. After the tree, each slice pin that arrives more than 5 ps
+before the top's mean register arrival less the slice's mean insertion delay
+(291 ps at SS) is therefore delayed by clock buffers ahead of its own buffer
+until it reaches that time. The registers of the slice and of the top then
+meet in flat timing. This skew matters most at the slice
 connections of Section 9.2, whose budgets count from the mean clock arrival
 at the registers on both sides. The top is built against the routed slice's
 views, because the slice's latency before routing differs from the routed

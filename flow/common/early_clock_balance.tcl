@@ -37,8 +37,17 @@ proc balance_sta_pin {iterm} {
 # {clock ps} at a pin: the rising edge's early and late latency, midway,
 # as the mean arrival counts it, at the slow corner.
 proc balance_arrival {iterm corner} {
+    # The path iterator reads arrivals that only a timing update fills in.
+    sta::worst_slack_cmd max
     set times [::clock_arrival::at_vertex [lindex [[balance_sta_pin $iterm] vertices] 0] rise 1]
     if {[dict size $times] != 1} {
+        set vertex [lindex [[balance_sta_pin $iterm] vertices] 0]
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            puts "early_clock_balance: tag [[$paths next] tag]"
+        }
+        $paths finish
+        puts "early_clock_balance: pin [get_full_name [balance_sta_pin $iterm]] net [[$iterm getNet] getName]"
         utl::error FLW 991 "early_clock_balance: [dict size $times] clocks at [[$iterm getInst] getName]"
     }
     set clock [lindex [dict keys $times] 0]
@@ -105,7 +114,26 @@ foreach entry $::early_clock_pins {
         set driver $stage
         incr added
         estimate_parasitics -placement
+        set short [expr {$target - $arrival}]
         lassign [balance_arrival $iterm $balance_corner] clock arrival
+        # A stage that passes the target by more than it was short is
+        # taken out again.
+        if {$arrival - $target > $short} {
+            set feed [[balance_input $stage] getNet]
+            set out [[$stage findITerm Y] getNet]
+            foreach load [$out getITerms] {
+                if {[$load isInputSignal]} {
+                    $load connect $feed
+                }
+            }
+            odb::dbInst_destroy $stage
+            odb::dbNet_destroy $out
+            incr added -1
+            incr balance_stages -1
+            estimate_parasitics -placement
+            lassign [balance_arrival $iterm $balance_corner] clock arrival
+            break
+        }
     }
     utl::info FLW 996 [format "early_clock_balance: %s at %.1f ps (SS), target %.1f ps (mean %.1f less %.1f), %d stages, now %.1f ps" \
         $name $before $target [dict get $balance_means $clock] $balance_insertion $added $arrival]
