@@ -11,7 +11,8 @@ boundary and the corners, the clock and power plans, and the design's own
 hazards. A second reading of the plan and the requirements added R11 to R14.
 The plan's revisions at RTL freeze were reviewed once more against the
 limits and the specification's timing, floorplan and power sections, which
-added R15 to R18. Each finding below was shown by a failing case. R1 to R14
+added R15 to R18, and closure and its probes added R19 and R20. Each finding
+below was shown by a failing case. R1 to R14
 changed the plan before the RTL was written, and R15 to R18 changed it at
 RTL freeze. The last column names the test or run that covers the finding,
 by bench and run name (``bench:run``), make target or run record.
@@ -218,3 +219,16 @@ The table lists every finding with its severity and fix.
        top's repair buffers those nets and its whole run checks them, and
        the top is to be rebuilt from synthesis on them.
      - ``make flat-timing``, which checks slew with the slices flat (r23)
+   * - R20
+     - A ``cfg_load`` that reaches a slice while it is ingesting takes the
+       primitive of its own cycle into the new batch, against the slice
+       ports' rule, and keys still in the pipeline join the new run unless
+       nine idle cycles come first. The specification gives a drain rule for
+       ``cfg_sort`` but none for ``cfg_load``. Found while probing two
+       surviving slice mutants (r26).
+     - low
+     - Open, listed: the top gives ``cfg_load`` only before a batch's
+       primitives (Top, Ingest and deal), so no operation of the builder
+       reaches the case. No RTL change is made after freeze for it.
+     - the lockstep probe of r26 shows the case; no bench checks that the
+       top never raises ``cfg_load`` during ingest
