@@ -269,11 +269,15 @@ $(BVH_BUILDER_ECO2)/6_final.gds: $(BVH_BUILDER_ECO1)/6_final.gds
 # test port and slew 324.8 ps on one pin at sign-off (r22): its repair had
 # sized that path to +12.7 ps and the wires routed again took it back. The
 # swap keeps 8 ps of setup, and undoes a swap that leaves a cell's outputs
-# less than 8 ps of hold.
+# less than 8 ps of hold. Port registers that routing left more than 3 ps
+# short of the port-skew limit (5% of the period from the mean arrival at
+# SS) have their clock buffer swapped for its regular-threshold twin: r27's
+# whole run read 60.4 ps against 58.8 ps on 10 of 396 port registers.
 $(BVH_BUILDER_ECO)/6_final.gds: $(BVH_BUILDER_ECO2)/6_final.gds flow/common/eco_swap.tcl
 	mkdir -p $(BVH_BUILDER_ECO)
 	cd $(BVH_BUILDER_ECO2) && cp $(ECO_FILES) $(BVH_BUILDER_ECO)/
 	ECO_SWAP_SETUP_MARGIN=8 ECO_SWAP_HOLD_MARGIN=8 \
+	ECO_SWAP_PORT_SKEW_SHARE=0.05 ECO_SWAP_PORT_SKEW_MARGIN=3 ECO_SWAP_PORT_HOLD_MARGIN=3 \
 	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap
 	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco do-6_report do-gds

@@ -165,11 +165,125 @@ foreach line [split $slews "\n"] {
     }
 }
 
+# ---------------------------------------------------------------------------
+# Port skew
+# ---------------------------------------------------------------------------
+# Sign-off holds each port register's clock within a share of the period of
+# the mean arrival at the slow corner. The tree stage leads the input port
+# registers by their hold need, and routing moved the mean (10 registers
+# 60.4 ps ahead against 58.8 ps, r27). The clock buffer that drives such a
+# register is swapped for its regular-threshold twin, which delays the
+# register's clock a few ps without moving a cell or a wire. A swap that
+# leaves a driven register less than the hold margin is undone.
+proc swap_slower_twin {inst} {
+    set master [get_property $inst ref_name]
+    if {![string match BUF*_ASAP7_75t_L $master]} {
+        return ""
+    }
+    set cells [get_lib_cells -quiet */[string map {_75t_L _75t_R} $master]]
+    if {[llength $cells] == 0} {
+        return ""
+    }
+    return [get_property [lindex $cells 0] name]
+}
+
+proc swap_clock_arrival {pin clock corner} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times $clock $corner]} {
+        return ""
+    }
+    return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+proc swap_data_hold {register} {
+    set least 1e30
+    foreach pin [get_pins -quiet -of_objects $register -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ni {D SI SE}} {
+            continue
+        }
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $least} {
+            set least $slack
+        }
+    }
+    return $least
+}
+
+# A register with a path from an input port or to an output port
+proc swap_port_register {name inputs outputs} {
+    set data [get_pins -quiet $name/D]
+    if {[llength $data] == 1 && [llength [find_timing_paths -from $inputs -to $data -path_delay max -group_path_count 1]]} {
+        return 1
+    }
+    return [llength [find_timing_paths -from [get_cells $name] -to $outputs -path_delay max -group_path_count 1]]
+}
+
+set skew_swaps 0
+if {[info exists ::env(ECO_SWAP_PORT_SKEW_SHARE)]} {
+    set skew_share       $::env(ECO_SWAP_PORT_SKEW_SHARE)
+    set skew_margin      $::env(ECO_SWAP_PORT_SKEW_MARGIN)
+    set skew_hold_margin $::env(ECO_SWAP_PORT_HOLD_MARGIN)
+    set inputs  [all_inputs -no_clocks]
+    set outputs [all_outputs]
+    foreach clock [all_clocks] {
+        lassign [::clock_arrival::measure $clock] name pins corners
+        if {![dict exists $corners slow]} {
+            continue
+        }
+        set mean  [sta::time_sta_ui [dict get $corners slow]]
+        set limit [expr {$skew_share * [sta::time_sta_ui [$clock period]] - $skew_margin}]
+        set early {}
+        dict for {pin times} $pins {
+            if {[dict exists $times slow] && $mean - [sta::time_sta_ui [dict get $times slow]] > $limit} {
+                lappend early [get_full_name [$pin instance]]
+            }
+        }
+        set over 0
+        foreach register $early {
+            if {![swap_port_register $register $inputs $outputs]} {
+                continue
+            }
+            incr over
+            set clock_pin [get_pins $register/CLK]
+            set arrival [swap_clock_arrival $clock_pin $name slow]
+            if {$mean - $arrival <= $limit} {
+                continue
+            }
+            set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+            set twin [swap_slower_twin $driver]
+            if {$twin eq ""} {
+                utl::warn FLW 968 [format "eco_swap: %s clocked %.1f ps ahead of the mean, its buffer %s has no slower twin" \
+                    $register [expr {$mean - $arrival}] [get_full_name $driver]]
+                continue
+            }
+            set master [get_property $driver ref_name]
+            swap_master $driver $twin
+            set hold 1e30
+            foreach sink [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == output"]] -filter "direction == input"] {
+                set hold [expr {min($hold, [swap_data_hold [get_cells -of_objects $sink]])}]
+            }
+            set after [swap_clock_arrival $clock_pin $name slow]
+            if {$hold < $skew_hold_margin} {
+                swap_master $driver $master
+                incr undone
+                utl::info FLW 969 [format "eco_swap: %s kept as %s, the hold of its registers would be %.2f ps" \
+                    [get_full_name $driver] $master $hold]
+                continue
+            }
+            dict set swapped [get_full_name $driver] [list $master $twin \
+                [format "port skew of %s, %.1f to %.1f ps ahead of the mean" $register [expr {$mean - $arrival}] [expr {$mean - $after}]]]
+            incr skew_swaps
+        }
+        utl::info FLW 970 [format "eco_swap: %s mean %.1f ps at SS, %d port registers beyond %.1f ps" $name $mean $over $limit]
+    }
+}
+
 dict for {name entry} $swapped {
     lassign $entry from to reason
     utl::info FLW 960 "eco_swap: $name $from to $to ($reason)"
 }
-utl::info FLW 965 "eco_swap: [dict size $swapped] cells swapped, $slew_drivers of them for slew, $undone swaps undone for hold"
+utl::info FLW 965 "eco_swap: [dict size $swapped] cells swapped, $slew_drivers of them for slew, $skew_swaps for port skew, $undone swaps undone for hold"
 # The extraction is read again, so that the closing report times every net
 # as sign-off will.
 foreach corner $::env(CORNERS) {
