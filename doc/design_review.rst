@@ -207,7 +207,10 @@ The table lists every finding with its severity and fix.
        ``make flat-timing`` (r18). In r23 the whole run meets hold (+17.2 ps
        at SS, +1.2 ps at FF) with setup kept (+13.5 ps); flat timing still
        misses it (-7.3 ps at SS, -11.8 ps at FF), since its mean arrival
-       takes in the slices' registers, and stays open.
+       takes in the slices' registers, which slices 1 and 3 pulled 24 ps
+       early. With the slices' clocks balanced (r27), the whole run reads
+       +4.4 ps at FF on the link inputs and flat timing +13.9 ps at SS and
+       +5.3 ps at FF.
    * - R19
      - The slices' Liberty views give their input pins no slew limit, and
        their setup and hold constraints are scalars, so neither the top's
@@ -215,10 +218,12 @@ The table lists every finding with its severity and fix.
        the slices' first cells with up to 645.3 ps at SS against Liberty's
        320 ps, mostly on the test port's memory-access bus (r22, r23).
      - high
-     - Open: the slice's views are to carry an input slew limit, so that the
-       top's repair buffers those nets and its whole run checks them, and
-       the top is to be rebuilt from synthesis on them.
-     - ``make flat-timing``, which checks slew with the slices flat (r23)
+     - Every input pin and bus of the slice's views carries a 288 ps
+       ``max_transition``, so the top's repair buffers those nets and its
+       whole run checks them. The top was rebuilt from synthesis on them.
+     - ``make flat-timing``, which checks slew with the slices flat: 168
+       pins over in r23, none in r27; the top's whole run checks the limit
+       at the slices' pins (r27)
    * - R20
      - A ``cfg_load`` that reaches a slice while it is ingesting takes the
        primitive of its own cycle into the new batch, against the slice

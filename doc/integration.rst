@@ -36,7 +36,7 @@ Item                       Value
 Die                        397.008 by 330.480 um
 Core margin                2.16 um on every edge
 Aspect                     1.2:1
-Utilization                54%; 54.03% on the routed layout of run r23
+Utilization                54%; 54.03% on the routed layout of run r27
 Orientation in the chip    R0, with the pin edges of Section 3.1
 =========================  ==============================================
 
@@ -144,7 +144,7 @@ path. The 3% is shared out as listed below.
 Level        Share of the 3%     Measured from     Measured
 ===========  ==================  ================  ==================
 Slice        1%                  its M5 pins       0.33% (run r17)
-Top          2%                  its M9 pins       1.25% (run r23)
+Top          2%                  its M9 pins       1.25% (run r27)
 Chip         none                                  
 ===========  ==================  ================  ==================
 
@@ -191,24 +191,23 @@ slices' own insertion delay, so the slices' registers meet the top's.
 
 The mean insertion delay from each clock pin to the builder's own
 registers is listed below, in ps. The figures are the clock report's
-(``make clock-report-top``) on the routed top after its ECO stages, run
-r23, with the sign-off run's parasitics; the sign-off command's clock
-latency at SS on the same layout is 612.5 ps. Both modes share one tree.
+(``make clock-report-top``) on the routed top of run r27 after its swap
+stage, with its second whole run's parasitics, which equal the sign-off command's clock latency
+at each corner. Both modes share one tree.
 
 ===========  =======  ===========  ===========
 Clock        Mode     Slow (SS)    Fast (FF)
 ===========  =======  ===========  ===========
-core_clk     func     612.5        357.5
-core_clk     shift    612.5        357.5
-fab_clk      func     196.8        114.3
-fab_clk      shift    196.8        114.3
-tck          func     348.4        202.0
-tck          shift    348.4        202.0
+core_clk     func     630.6        365.0
+core_clk     shift    630.6        365.0
+fab_clk      func     196.6        114.0
+fab_clk      shift    196.6        114.0
+tck          func     337.9        198.3
+tck          shift    337.9        198.3
 ===========  =======  ===========  ===========
 
-The slices' registers are clocked at 511.1 to 617.4 ps at SS (301.0 to
-360.5 ps at FF): slices 1 and 3 run 80 and 102 ps ahead of the top's
-registers at SS (Section 14).
+The slices' registers are clocked 4.8 to 26.7 ps after the top's mean at
+SS (6.0 to 22.4 ps at FF).
 
 The delivered Liberty views carry the same delays in their arcs, and each
 delivered SDC file states them for its mode in its header (Section 12).
@@ -605,22 +604,16 @@ source.
 
 The builder is not signed off as a whole. Both levels have a SIGNOFF PASS
 from the sign-off command on their databases after their ECO stages (the
-slice in runs r17 and r20, the top in run r23), but the project's flat
-timing of the top fails on slew and hold, and no sign-off has run from a
-clean checkout. Every open item
-stands with its figure in the open-item list of the sign-off configuration
-(``signoff/pending``). The two that bear on integration:
+slice in runs r17, r20 and its release run r26, the top in run r27). No ``make
+signoff`` has run from a clean checkout, and the top has had no release
+run. Every open item stands with its figure in the open-item list of the
+sign-off configuration (``signoff/pending``).
 
-* The top drives the slices' input pins so that the slices' first cells see
-  up to 645.3 ps of slew at SS, against Liberty's 320 ps, mostly on the test
-  port's memory-access bus. The slices' Liberty views give their input pins
-  no slew limit, so a hierarchical check does not see it; the flat timing
-  of run r23 does.
-* With the slices flat, the mean clock arrival comes 24 ps earlier at SS
-  than at the top's own registers, because slices 1 and 3 are clocked 80 and
-  102 ps ahead, and the link inputs miss hold by up to 11.8 ps at FF when
-  the port budgets count from that mean. Against the top's own registers, as
-  the delivered views and Section 5 count, they meet hold (+1.2 ps at FF).
+With the slices flat, the project's flat timing of run r27 meets setup,
+hold and every slew limit at SS and FF in both modes. The slices' inputs
+take at most 288 ps of slew (Section 5.1), and their clock pins are
+delayed so that their registers are clocked 4.8 to 26.7 ps after the top's
+mean at SS.
 
 The open items of integration are the following:
 

@@ -34,6 +34,9 @@ r21  both         314605e     CI              -       -         -      -        
 r22  bvh_builder  587842f     ECO, sign-off   -2.2    -2.2      +1.2   0         0      7,998  second ECO round meets hold; one setup, one slew miss
 r23  bvh_builder  fc5e678     sign-off        +13.5   0         +1.2   0         0      7,998  Vt swaps: top SIGNOFF PASS; flat timing fails
 r24  both         997c465     CI              -       -         -      -         -      -      clean-checkout CI passes in 12.7 minutes
+r25  both         6e8098c     CI              -       -         -      -         -      -      clean-checkout CI passes in 12.7 minutes
+r26  sort_slice   84d50ff     release run     +4.7    0         +13.8  -         0      3,426  slice release run passes
+r27  bvh_builder  3aa478b     rebuild, runs   +30.3   0         +1.6   0         0      7,990  rebuilt top: SIGNOFF PASS after port-skew swaps; flat timing passes
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
 
 The top's WNS and hold of r10 are the flow's estimates after the clock tree,

@@ -2,20 +2,20 @@ name,figure,value
 bvh_builder,bench_batch_cycles,6249
 bvh_builder,bench_emitter_pattern_cycles,6035
 bvh_builder,bench_scatter_stall_cycles,632
-bvh_builder,cell_area_um2,7998.18
+bvh_builder,cell_area_um2,7989.74
 bvh_builder,conflict_free_batch_cycles,5617
 bvh_builder,core_area_um2,128079
 bvh_builder,die_area_um2,131203
 bvh_builder,excepted_endpoints,700
 bvh_builder,exceptions,18
-bvh_builder,hold_slack_ns,0.001218
+bvh_builder,hold_slack_ns,0.001638
 bvh_builder,max_delays_ns,6.176
 bvh_builder,period_ns,1.176
-bvh_builder,power_mw,134.792
-bvh_builder,setup_slack_ns,0.013456
+bvh_builder,power_mw,134.727
+bvh_builder,setup_slack_ns,0.030342
 bvh_builder,synth_cells,39912
 bvh_builder,timed_endpoints,48674
-bvh_builder,wire_length_um,713689
+bvh_builder,wire_length_um,712764
 sort_slice,cell_area_um2,3425.69
 sort_slice,core_area_um2,11547.7
 sort_slice,die_area_um2,12016.5
