@@ -766,6 +766,34 @@ fab_clk and tck          2,500               5,000
 Each bound applies in both directions and is the period of the faster of the
 two clocks in that mode.
 
+9.7 Timing exceptions
+---------------------
+
+The functional constraints of both levels hold three kinds of exception
+besides the crossing bounds of Section 9.6. Each is listed below with its
+reason and with what shows that it is safe.
+
+=================================  ============================================  ==========================================
+Exception                          Reason                                        Shown by
+=================================  ============================================  ==========================================
+No hold across the three clocks    the clocks are asynchronous, and each         the crossings check of sign-off
+                                   crossing ends on a ``sync_bit`` or on
+                                   qualified data (Section 9.6)
+No setup through the slices'       with ``scan_en`` at 0 no scan flop selects    ``make check-scan-paths-top`` and
+``scan_out`` pins, and none to     its scan input, so these paths capture no     ``make check-scan-paths-slice``: every
+the ``scan_out`` ports             functional value; shift mode times their      load of a chain net is a scan input, a
+                                   setup at the shift period, and hold stays     lockup latch, a chain repeater, a slice
+                                   checked in both modes                         ``scan_in`` or a ``scan_out`` port, and
+                                                                                 every scan enable on those chains is
+                                                                                 ``scan_en`` without inversion
+Four core cycles of setup and      applies only in the flow's repair, where      not proved: it rests on the tester
+three of hold from ``scan_en``     ``scan_en`` is left free so that placement    changing ``scan_en`` only between shift
+                                   and repair see the shift paths;               pulses (Integration Notes, 5.2)
+                                   ``scan_en`` changes only between pulses of
+                                   the 5,000 ps shift clock. Sign-off holds
+                                   ``scan_en`` at 0 by case analysis
+=================================  ============================================  ==========================================
+
 10. Floorplan
 =============
 

@@ -40,6 +40,24 @@ scan-shift-top:
 	    --work         $(OWN_CHECKS)/scan_shift_top
 
 # ---------------------------------------------------------------------------
+# Scan-path false paths
+# ---------------------------------------------------------------------------
+# The functional SDCs cut setup through the slices' scan_out pins and to the
+# scan_out ports. The slice check also covers the part of the top's
+# exception that runs from each slice's scan_in to its first scan flop.
+OWN_SCAN_LIBERTY ?= $(foreach vt,LVT RVT,$(OWN_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                        $(OWN_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz)
+
+.PHONY: check-scan-paths-slice check-scan-paths-top
+check-scan-paths-slice:
+	TMPDIR=/tmp openroad -no_splash -threads 2 -exit -python scripts/check_scan_paths.py --level slice \
+	    --db $(call own_database,$(OWN_SLICE_RESULTS)) --liberty $(OWN_SCAN_LIBERTY)
+
+check-scan-paths-top:
+	TMPDIR=/tmp openroad -no_splash -threads 2 -exit -python scripts/check_scan_paths.py --level top \
+	    --db $(call own_database,$(OWN_TOP_RESULTS)) --liberty $(OWN_SCAN_LIBERTY)
+
+# ---------------------------------------------------------------------------
 # Reset
 # ---------------------------------------------------------------------------
 .PHONY: reset-x-slice reset-x-top

@@ -172,6 +172,7 @@ off.
 | `make check-slice-routed`, `make check-top-routed` | floorplan, pin, layer and scan checks of a routed layout |
 | `make reset-x-slice`, `make reset-x-top` | four-state Icarus check that no control output is unknown after reset |
 | `make scan-shift-slice`, `make scan-shift-top` | shift a pattern through every scan chain of the level's netlist, and unload four captured patterns whole |
+| `make check-scan-paths-slice`, `make check-scan-paths-top` | proof of the scan-path false paths on the routed database: chain nets reach only scan inputs, lockup latches, chain repeaters, slice scan inputs and `scan_out` ports, and every scan enable on them is `scan_en` |
 | `make flat-timing` | setup, hold and slew of the top with the slices flat, both modes, SS and FF |
 | `make clock-report-slice`, `make clock-report-top` | insertion delay and skew at the registers of each level |
 | `make gate-workload` | the workload batch on the gate-level netlists from zero, random and four-state starts, against the RTL and the model |
