@@ -235,8 +235,8 @@ The table lists every finding with its severity and fix.
      - Open, listed: the top gives ``cfg_load`` only before a batch's
        primitives (Top, Ingest and deal), so no operation of the builder
        reaches the case. No RTL change is made after freeze for it.
-     - the lockstep probe of r26 shows the case; every run of
-       ``bvh_builder_tb`` now fails if a slice's ``cfg_load`` comes in a
-       cycle with ``in_valid`` high or between its previous ``cfg_load``
-       and ``cfg_sort`` (r30). The check is bound to the slice's ports, so
-       the mutant runs, which flatten the slices, do not carry it
+     - the lockstep probe of r26 shows the case; ``make
+       slice-ingest-check`` runs the twelve tests of ``bvh_builder_tb`` on
+       the RTL with a monitor on every slice's ports, and fails if a
+       ``cfg_load`` comes in a cycle with ``in_valid`` high or between the
+       slice's previous ``cfg_load`` and its ``cfg_sort`` (r30)

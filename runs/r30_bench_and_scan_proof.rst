@@ -2,53 +2,53 @@
 r30: Slice Ingest Check and Scan-Path Proof
 ==================================================
 
-Two checks were added after commit 814a42c (in f463e36 and 31e8306). Neither changes
-the design or its layout.
+Two own checks were added after commit 814a42c. Neither changes the
+design, its bench or its layout.
 
 Slice ingest check
 ------------------
 
 Design review R20 found that a ``cfg_load`` reaching a slice while it is
 ingesting takes that cycle's primitive into the new batch, and that no
-bench checked that the top never does so. ``bvh_builder_tb`` now binds a
-check to every ``sort_slice`` instance. A run fails if a slice's
-``cfg_load`` comes in a cycle with its ``in_valid`` high, or in any cycle
-from the one after its previous ``cfg_load`` through its ``cfg_sort``
-(Specification, Slice ports). The check pauses after a scan shift until
-the slice's next reset, because a shift loads arbitrary values into the
-deal registers.
+bench checked that the top never does so. A monitor of the slice's ports
+(``tb/checks/slice_ingest_check.sv``) flags a ``cfg_load`` in a cycle with
+``in_valid`` high, or in any cycle from the one after the slice's previous
+``cfg_load`` through its ``cfg_sort`` (Specification, Slice ports). It
+pauses after a scan shift until the slice's next reset, because a shift
+loads arbitrary values into the deal registers.
 
-``signoff run signoff/bvh_builder.toml --only bench -j 2`` passed 17 of
-17 items with the check in place, in 17.4 s of simulation for the twelve
-runs. The runs checked between 4 (workload) and 168 (regs) slice ingests
-each. Coverage read 99.765% of lines and 99.62% of branches, and the
-mutant run 30 of 30 and 19 of 20, the same as r27.
+The monitor was first bound inside ``bvh_builder_tb`` (commit f463e36).
+The sign-off command's design check then failed the bench::
 
-On a scratch copy of the top whose deal unit raised ``cfg_load`` to slice
-2 with a primitive and to slice 1 during the drain, all twelve runs
-failed, for example::
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/bvh_builder_tb.sv:2320 bind sort_slice
 
-    fail run/test=workload: BENCH FAIL, after: MISMATCH 610.9 ns [workload]:
-        bvh_builder_tb.dut.g_slice[2].u_slice.ingest_check: cfg_load high while the slice is ingesting (in_valid 1)
-    fail run/test=framing: ... MISMATCH 499.2 ns [framing]: ...g_slice[1]... (in_valid 0)
+so the bench went back to its form of commit 814a42c, and the monitor is
+bound by an own check instead. ``make slice-ingest-check`` builds the
+top bench on the RTL with the monitor bound to each slice, runs the
+bench's twelve tests, and fails unless every test passes, all four slices
+report, at least one ingest is seen and no violation is printed. On the
+RTL of commit 814a42c it passed, with 4 (workload) to 168 (regs) slice
+ingests a test::
 
-Eight gate-level runs on the final netlist of r27 (regs, workload,
-framing, conflict, sizes, resets and backpressure, from random and
-all-ones starts) passed with the same ingest counts as the RTL. The
-sign-off command's whole gate-level set was not run with the check.
+    workload           4 ingests    0 violations  PASS
+    regs             168 ingests    0 violations  PASS
+    contention        80 ingests    0 violations  PASS
+    slice_ingest_check: 12 tests, PASS
 
-``make gate-workload`` failed at first on the check's summary line, which
-its log reader did not know, and then on the Icarus build from the unknown
-start, since Icarus has no ``bind``. The Icarus copy of the bench now
-leaves bound checks out and says so in a note, and fails on a ``bind`` it
-cannot remove. On the netlists of r27 it passed in 11 minutes: 6,249 batch
-cycles from the zero, random and unknown starts, and 4 slice ingests
-checked in each Verilator run (0 in the Icarus run).
+On a scratch copy of the RTL whose deal unit raises ``cfg_load`` to slice
+1 in the fourth cycle of the drain, every test failed. In framing, testport
+and resets the bench itself passed, and only the monitor failed::
 
-What the check leaves out: the mutant runs flatten the slices, so the
-check binds to nothing there and prints 0 ingests. It does not check
-``in_valid`` without a ``cfg_load`` before it, the 16-cycle drain before
-``cfg_sort``, or a ``cfg_load`` while a slice is still sorting.
+    workload           4 ingests    1 violations  FAIL: bench did not pass (exit 0); 1 violations
+        INGEST VIOLATION bvh_builder_tb.dut.g_slice[1].u_slice.ingest_check at 2859.4 ns: cfg_load while the slice ingests (in_valid 0)
+    framing           32 ingests    7 violations  FAIL: 7 violations
+    resets            84 ingests   21 violations  FAIL: 21 violations
+    slice_ingest_check: 12 tests, 12 failed
+
+What the check leaves out: it runs on the RTL only, not on the
+gate-level netlists, and with one seed. It does not check ``in_valid``
+without a ``cfg_load`` before it, the 16-cycle drain before ``cfg_sort``,
+or a ``cfg_load`` while a slice is still sorting.
 
 Scan-path proof
 ---------------
@@ -88,7 +88,7 @@ for example::
 
 A missing database or Liberty file, an unreadable ``next_state`` and a
 database of the wrong level fail too. Both targets are now own checks of
-``make signoff``.
+``make signoff``, as is ``make slice-ingest-check``.
 
 What the proof leaves out:
 

@@ -288,7 +288,6 @@ RUN_LINES = [
     re.compile(r"^model estimate \d+ cycles$"),
     re.compile(r"^FIGURE \w+ \d+$"),
     re.compile(r"^BENCH (PASS|FAIL)$"),
-    re.compile(r"^cfg_load checked over \d+ slice ingests$"),
     re.compile(r"^MISMATCH .*$"),
     re.compile(r"^\d+ mismatches$"),
     re.compile(r"^watchdog expired in test \w+$"),
@@ -542,25 +541,17 @@ def build(name, files, work, jobs, timeout):
 # Icarus build
 # ---------------------------------------------------------------------------
 # Icarus has no iff on an event control. The one such wait in the bench is
-# rewritten as a loop with the same meaning. Icarus has no bind either, so
-# the bench's bound checks are left out of the run from the unknown start.
+# rewritten as a loop with the same meaning.
 def icarus_bench(source, work):
     text = source.read_text()
     text, rewritten = re.subn(r"@\((posedge|negedge)\s+(\w+)\s+iff\s+([^;]*)\);",
                               r"do @(\1 \2); while (!(\3));", text)
     if re.search(r"\biff\b", text):
         raise CheckError(f"{source}: an iff form that the Icarus copy cannot rewrite")
-    bound = re.findall(r"^bind\s+\w+\s+(\w+)\s+\w+\s*\([^;]*\);[ \t]*$", text, re.M)
-    text = re.sub(r"^bind\s+\w+\s+\w+\s+\w+\s*\([^;]*\);[ \t]*$", "", text, flags=re.M)
-    if re.search(r"^\s*bind\b", text, re.M):
-        raise CheckError(f"{source}: a bind that the Icarus copy cannot leave out")
     copy = work / f"icarus_{source.name}"
     copy.write_text(text)
     if rewritten:
         print(f"note: {rewritten} iff wait of {source.name} rewritten for Icarus")
-    for module in bound:
-        print(f"note: {module} of {source.name} is bound by the Verilator runs only, "
-              f"not in the Icarus run from the unknown start")
     return copy
 
 

@@ -214,11 +214,7 @@ module bvh_builder_tb;
             $display("MISMATCH %0.1f ns [%s]: %s", $realtime, test_name, message);
     endfunction
 
-    // batches loaded into the slices, counted by slice_ingest_check
-    int    ingests   = 0;
-
     task automatic finish_bench();
-        $display("cfg_load checked over %0d slice ingests", ingests);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -2268,53 +2264,3 @@ module bvh_builder_tb;
     end
 
 endmodule
-
-// ---------------------------------------------------------------------------
-// Slice ingest check
-// ---------------------------------------------------------------------------
-// A slice is ingesting from the cycle after its cfg_load through its
-// cfg_sort, and in every cycle with in_valid high. The check is bound to
-// each sort_slice, whose ports keep their names in every netlist.
-module slice_ingest_check (
-    input logic core_clk,
-    input logic core_rst_n,
-    input logic scan_en,
-    input logic cfg_load,
-    input logic cfg_sort,
-    input logic in_valid
-);
-
-    bit armed     = 1'b0;
-    bit stale     = 1'b1;
-    bit ingesting = 1'b0;
-
-    // A scan shift through the chains loads arbitrary values into the top's
-    // deal and reset registers, so the check stops until the slice's next
-    // reset. The first cycle after power-up or a shift is skipped, because the
-    // slice's reset copy can then show a reset that the deal registers missed.
-    always @(posedge core_clk) begin
-        if (scan_en !== 1'b0) begin
-            armed     = 1'b0;
-            stale     = 1'b1;
-            ingesting = 1'b0;
-        end else if (stale) begin
-            stale = 1'b0;
-        end else if (core_rst_n !== 1'b1) begin
-            armed     = 1'b1;
-            ingesting = 1'b0;
-        end else if (armed) begin
-            if (cfg_load === 1'b1 && (ingesting || in_valid === 1'b1))
-                bvh_builder_tb.fail($sformatf("%m: cfg_load high while the slice is ingesting (in_valid %b)",
-                                              in_valid));
-            if (cfg_sort === 1'b1) begin
-                ingesting = 1'b0;
-            end else if (cfg_load === 1'b1 && !ingesting) begin
-                ingesting = 1'b1;
-                bvh_builder_tb.ingests++;
-            end
-        end
-    end
-
-endmodule
-
-bind sort_slice slice_ingest_check ingest_check (.*);

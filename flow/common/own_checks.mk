@@ -139,3 +139,14 @@ check-top-cones:
 	TMPDIR=/tmp openroad -no_splash -threads 2 -exit -python scripts/compare_cones.py \
 	    --before build/flow/bvh_builder/results/asap7/bvh_builder/base/3_place.odb \
 	    --after  build/flow/bvh_builder/results/asap7/bvh_builder/base/4_cts.odb
+
+# ---------------------------------------------------------------------------
+# Slice ingest
+# ---------------------------------------------------------------------------
+# The sign-off bench sees the top at its ports only. This check binds a
+# monitor to the ports of every slice and runs the same tests on the RTL.
+OWN_INGEST_JOBS ?= 4
+
+.PHONY: slice-ingest-check
+slice-ingest-check:
+	$(PYTHON) scripts/slice_ingest_check.py --work $(OWN_CHECKS)/slice_ingest --jobs $(OWN_INGEST_JOBS)
