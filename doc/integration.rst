@@ -602,12 +602,15 @@ source.
 14. Open Items
 ==============
 
-The builder is not signed off as a whole. Both levels have a SIGNOFF PASS
-from the sign-off command on their databases after their ECO stages (the
-slice in runs r17, r20 and its release run r26, the top in run r27). No ``make
-signoff`` has run from a clean checkout, and the top has had no release
-run. Every open item stands with its figure in the open-item list of the
-sign-off configuration (``signoff/pending``).
+The builder is not yet released. Both levels have a SIGNOFF PASS from the
+sign-off command on their databases after their ECO stages, and a release
+run of each passed on those databases (the slice in runs r17, r20 and r26,
+the top in runs r27 and r28). A ``make signoff`` from a clean checkout
+(r29) rebuilt both levels equal to those databases and passed the slice's
+whole run and release run. It was stopped before the top's whole run and
+the own checks. Every open item stands with its
+figure in the open-item list of the sign-off configuration
+(``signoff/pending``).
 
 With the slices flat, the project's flat timing of run r27 meets setup,
 hold and every slew limit at SS and FF in both modes. The slices' inputs

@@ -38,7 +38,8 @@ r25  both         6e8098c     CI              -       -         -      -        
 r26  sort_slice   84d50ff     release run     +4.7    0         +13.8  -         0      3,426  slice release run passes
 r27  bvh_builder  3aa478b     rebuild, runs   +30.3   0         +1.6   0         0      7,990  rebuilt top: SIGNOFF PASS after port-skew swaps; flat timing passes
 r28  bvh_builder  814a42c     release run     +30.3   0         +1.6   -         0      7,990  top release run passes on r27's database
-r30  both         31e8306     own checks      -       -         -      -         -      -      slice ingest check and scan-path proof pass
+r29  both         814a42c     clean checkout  -       -         -      -         -      -      rebuilt equal; slice runs pass; stopped at top run
+r30  both         dde9b95     own checks      -       -         -      -         -      -      slice ingest check and scan-path proof pass
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
 
 The top's WNS and hold of r10 are the flow's estimates after the clock tree,

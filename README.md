@@ -30,27 +30,36 @@ outlines were derived again at freeze from the routed cell areas of r15 at
 54% utilization: the slice is a 109.62 um square, and the top is 397.008 by
 330.480 um (1.2013:1).
 
-The slice has a SIGNOFF PASS from the `signoff` command on its database
-after its ECO stage (r17, commit 3edac12; repeated in r20), and its release
-run (`--release`) passed on the same database with every figure within 2%
-of the record (r26, commit 84d50ff).
+Both levels have a SIGNOFF PASS from the `signoff` command on their
+databases after their ECO stages, and a release run (`--release`) of each
+has passed on those databases with every figure within 2% of the record:
 
-The top was built again from synthesis in r27 (commit 84d50ff), on slice
-views that limit the slew at every slice input to 288 ps and with each
-slice's clock pin delayed to the top's mean arrival less the slice's
-insertion delay. Its first whole run failed on port skew alone (60.4 ps
-against 58.8 ps on ten link-input registers). The swap stage then made
-eight leaf clock buffers 7.8 to 10.0 ps slower, and the second whole run
-gave SIGNOFF PASS (r27, commit 3aa478b). The project's own checks pass on
-that database, flat timing included.
+| Level | Whole run | Release run |
+|---|---|---|
+| `sort_slice` | SIGNOFF PASS, r17 (commit 3edac12), again in r20 | SIGNOFF PASS, `release: true`, r26 (84d50ff) |
+| `bvh_builder` | SIGNOFF PASS, r27 (3aa478b), after a first run that failed on port skew alone | SIGNOFF PASS, `release: true`, r28 (814a42c) |
 
-The design is not signed off as a whole, and release 1.0 is not declared:
+`make signoff NUM_CORES=8 BVH_BUILDER_THREADS=12` was started from a clean
+checkout of commit 814a42c with an empty build folder (r29). It rebuilt
+the slice and the top, through the top's swap stage, equal byte for byte
+to the signed-off databases but for the dates that they carry, and the
+slice's whole run and release run passed in that checkout. The run was
+stopped as the top's whole run began, so the top's whole run, the own
+checks and the top's release run have not yet run there. The files that
+they read equal those that r27 signed off and r28 released.
 
-- No `make signoff` has run from a clean checkout. Each stage of the
-  figures below ran in this build folder from its own inputs. The top alone
-  took about four hours from synthesis to its swapped database at 12
-  threads (r27), and its whole run takes 48 minutes more.
-- The top has had no release run (`signoff run --release`).
+The design is not yet released, since the closing `make signoff` from a
+clean checkout has not finished. Release 1.0 needs it to finish with every
+own check, and a release run of each level on its databases. The same command, run again in that checkout, reuses every
+stage built there.
+
+Two own checks were added after commit 814a42c, and neither changes the
+design, its bench or its layout (r30): `make check-scan-paths-slice` and
+`make check-scan-paths-top` prove the scan-path false paths of both
+levels on the routed databases, and `make slice-ingest-check` shows on
+the RTL that no slice's `cfg_load` comes while it ingests (design review
+R20). The proofs pass on the databases of r27 and r17 and the ingest
+check on the RTL, and each was seen to fail on a bad input.
 
 The top's ECO stage has three steps (r20, r22, r27): a first round with
 every signal net routed again, a second round that starts from the first
@@ -124,8 +133,13 @@ Open items that the table does not show:
 - A `cfg_load` that reaches a slice during ingest takes the primitive of
   its own cycle into the new batch, against the slice ports' rule, and
   keys still in the pipeline join the new run unless nine idle cycles come
-  first. The top never gives `cfg_load` during ingest, but no bench checks
-  that (design review R20).
+  first. The top never gives `cfg_load` during ingest, which `make
+  slice-ingest-check` shows on the RTL for the bench's twelve tests but not
+  on the gate-level netlists (design review R20, r30).
+- The flow's repair gives the paths from `scan_en` four core cycles of
+  setup and three of hold. That rests on the tester changing `scan_en`
+  only between shift pulses (integration notes, Section 5.2), which no
+  check here covers. Sign-off holds `scan_en` constant in each mode.
 
 A clean-checkout run of `.ci/run` passed in 12.7 minutes (r25, commit
 6e8098c).
@@ -159,7 +173,8 @@ off.
 | Command | Does |
 |---|---|
 | `make ci` | the test command: model self-test, case freshness, `signoff run --only lock,design,bench,mutants,coverage` of both levels, the reset checks, the slice flow through placement with its early run, floorplan check and scan shift, the top's synthesis with its early run, the SLVT count |
-| `make signoff` | both levels from RTL to GDS with their ECO stages, the whole `signoff` run of the slice and then of the top, then the own checks: SLVT count of every synthesized, routed and ECO netlist, floorplan checks of both routed layouts, scan shift and reset checks of both levels, the top's cone check across its tree stage, flat timing, clock report and the gate-level workload |
+| `make signoff NUM_CORES=8 BVH_BUILDER_THREADS=12` | both levels from RTL to GDS with their ECO stages, the whole `signoff` run of the slice and then of the top, then the own checks: SLVT count of every synthesized, routed and ECO netlist, floorplan checks of both routed layouts, scan shift and reset checks of both levels, the scan-path proofs, the slice ingest check, the top's cone check across its tree stage, flat timing, clock report and the gate-level workload. The thread counts are those of the signed-off databases: at them the flow repeats exactly (r29) |
+| `make slice-ingest-check` | the top bench's tests on the RTL with a monitor on every slice's ports: no `cfg_load` while a slice ingests |
 | `make slice-place`, `make slice-final`, `make slice-eco`, `make slice-views` | slice to placement, to GDS, the two ECO rounds on the routed slice, and the views for the top (copied only where their content changed) |
 | `make slice-signoff`, `make top-signoff` | the whole `signoff` run of one level, recorded in `runs/signoff.csv` |
 | `make top-place`, `make top-final` | top to placement, and to GDS after the routed slice's views; a new slice LEF rebuilds the top from its floorplan |
