@@ -40,6 +40,7 @@ r27  bvh_builder  3aa478b     rebuild, runs   +30.3   0         +1.6   0        
 r28  bvh_builder  814a42c     release run     +30.3   0         +1.6   -         0      7,990  top release run passes on r27's database
 r29  both         814a42c     clean checkout  -       -         -      -         -      -      rebuilt equal; slice runs pass; stopped at top run
 r30  both         dde9b95     own checks      -       -         -      -         -      -      slice ingest check and scan-path proof pass
+r31  both         dde9b95     CI              -       -         -      -         -      -      clean-checkout CI passes in 12.7 minutes
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
 
 The top's WNS and hold of r10 are the flow's estimates after the clock tree,

@@ -141,8 +141,8 @@ Open items that the table does not show:
   only between shift pulses (integration notes, Section 5.2), which no
   check here covers. Sign-off holds `scan_en` constant in each mode.
 
-A clean-checkout run of `.ci/run` passed in 12.7 minutes (r25, commit
-6e8098c).
+A clean-checkout run of `.ci/run` passed in 12.7 minutes (r31, commit
+dde9b95).
 
 ## Layout of the repository
 
