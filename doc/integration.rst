@@ -602,17 +602,16 @@ source.
 14. Open Items
 ==============
 
-The builder is not yet released. Both levels have a SIGNOFF PASS from the
-sign-off command on their databases after their ECO stages, and a release
-run of each passed on those databases (the slice in runs r17, r20 and r26,
-the top in runs r27 and r28). A ``make signoff`` from a clean checkout
-(r29) rebuilt both levels equal to those databases and passed the slice's
-whole run and release run. It was stopped before the top's whole run and
-the own checks. Every open item stands with its
-figure in the open-item list of the sign-off configuration
-(``signoff/pending``).
+Release 1.0 is commit cfb9d95. In a checkout of that commit whose build
+folder started empty, ``make signoff`` gave SIGNOFF PASS from the sign-off
+command at both levels on their databases after their ECO stages, every
+own check passed, a release run of each level passed on the same
+databases, and ``make handoff`` built every view of Section 12 (run r32,
+after r29 had built the databases in that checkout). Every open item
+stands with its figure and cause in the open-item list of the sign-off
+configuration (``signoff/pending``).
 
-With the slices flat, the project's flat timing of run r27 meets setup,
+With the slices flat, the project's flat timing of run r32 meets setup,
 hold and every slew limit at SS and FF in both modes. The slices' inputs
 take at most 288 ps of slew (Section 5.1), and their clock pins are
 delayed so that their registers are clocked 4.8 to 26.7 ps after the top's
@@ -624,3 +623,6 @@ The open items of integration are the following:
 * The SRAM cells of the GDS are empty (Section 13).
 * The scan chain order is given by the netlist only. No separate chain
   description is delivered.
+* The paths from ``scan_en`` are repaired for four core cycles of setup
+  and three of hold, which holds only if the tester changes ``scan_en``
+  between shift pulses (Section 5.2). No check here covers that rule.

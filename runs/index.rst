@@ -41,6 +41,8 @@ r28  bvh_builder  814a42c     release run     +30.3   0         +1.6   -        
 r29  both         814a42c     clean checkout  -       -         -      -         -      -      rebuilt equal; slice runs pass; stopped at top run
 r30  both         dde9b95     own checks      -       -         -      -         -      -      slice ingest check and scan-path proof pass
 r31  both         dde9b95     CI              -       -         -      -         -      -      clean-checkout CI passes in 12.7 minutes
+r32  bvh_builder  cfb9d95     clean release   +30.3   0         +1.6   0         0      7,990  release 1.0: both levels pass, own checks pass
+r32  sort_slice   cfb9d95     clean release   +4.7    0         +13.8  -         0      3,426  (same run) slice whole and release runs pass
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
 
 The top's WNS and hold of r10 are the flow's estimates after the clock tree,

@@ -12,10 +12,11 @@ a JTAG-style test port. The block is implemented on ASAP7 without SLVT cells at
 ![Routed top](runs/bvh_builder_routed.png)
 
 The picture shows the routed top after its ECO stages (r27, commit
-84d50ff): the four slices (green) in an L along the north and east edges,
-the eight bounds-store SRAMs in the south-west and the node SRAM in the
-south-east corner (blue), the monitor keep-out (red), the top's own cells
-(dark blue) and the M9 supply straps (grey).
+84d50ff), the database that release 1.0 signs off (r32): the four slices
+(green) in an L along the north and east edges, the eight bounds-store
+SRAMs in the south-west and the node SRAM in the south-east corner (blue),
+the monitor keep-out (red), the top's own cells (dark blue) and the M9
+supply straps (grey).
 
 ## Status
 
@@ -30,36 +31,29 @@ outlines were derived again at freeze from the routed cell areas of r15 at
 54% utilization: the slice is a 109.62 um square, and the top is 397.008 by
 330.480 um (1.2013:1).
 
-Both levels have a SIGNOFF PASS from the `signoff` command on their
-databases after their ECO stages, and a release run (`--release`) of each
-has passed on those databases with every figure within 2% of the record:
+**Release 1.0 is commit cfb9d95.** Both levels are signed off: in a
+checkout of that commit whose build folder started empty, `make signoff
+NUM_CORES=8 BVH_BUILDER_THREADS=12` gave SIGNOFF PASS at both levels and
+every own check passed, and a release run (`--release`) of each level
+then passed on the same databases (r32). The whole runs wrote their
+figures to `runs/signoff.csv` and left it unchanged, and the release
+runs' record checks passed against it. `make handoff` built every hand-off view of
+both levels there. The build took two invocations of the command: the
+first, at commit 814a42c, rebuilt both levels from an empty folder and
+was stopped as the top's whole run began (r29); the second, at cfb9d95,
+whose changes touch no flow input, found every stage up to date and ran
+both whole runs and the own checks (r32). An unbroken run takes about
+seven and a half hours at these thread counts.
 
-| Level | Whole run | Release run |
-|---|---|---|
-| `sort_slice` | SIGNOFF PASS, r17 (commit 3edac12), again in r20 | SIGNOFF PASS, `release: true`, r26 (84d50ff) |
-| `bvh_builder` | SIGNOFF PASS, r27 (3aa478b), after a first run that failed on port skew alone | SIGNOFF PASS, `release: true`, r28 (814a42c) |
+| Level | Whole run, clean checkout | Release run, clean checkout | Earlier passes |
+|---|---|---|---|
+| `sort_slice` | SIGNOFF PASS, r32 (cfb9d95) | SIGNOFF PASS, `release: true`, r32 (cfb9d95) | r17, r20, r26 |
+| `bvh_builder` | SIGNOFF PASS, r32 (cfb9d95) | SIGNOFF PASS, `release: true`, r32 (cfb9d95) | r27, r28 |
 
-`make signoff NUM_CORES=8 BVH_BUILDER_THREADS=12` was started from a clean
-checkout of commit 814a42c with an empty build folder (r29). It rebuilt
-the slice and the top, through the top's swap stage, equal byte for byte
-to the signed-off databases but for the dates that they carry, and the
-slice's whole run and release run passed in that checkout. The run was
-stopped as the top's whole run began, so the top's whole run, the own
-checks and the top's release run have not yet run there. The files that
-they read equal those that r27 signed off and r28 released.
-
-The design is not yet released, since the closing `make signoff` from a
-clean checkout has not finished. Release 1.0 needs it to finish with every
-own check, and a release run of each level on its databases. The same command, run again in that checkout, reuses every
-stage built there.
-
-Two own checks were added after commit 814a42c, and neither changes the
-design, its bench or its layout (r30): `make check-scan-paths-slice` and
-`make check-scan-paths-top` prove the scan-path false paths of both
-levels on the routed databases, and `make slice-ingest-check` shows on
-the RTL that no slice's `cfg_load` comes while it ingests (design review
-R20). The proofs pass on the databases of r27 and r17 and the ingest
-check on the RTL, and each was seen to fail on a bad input.
+The databases of r32 are byte for byte those that r27 signed off and r28
+released, but for the dates that they carry (r29). Every figure below
+comes from commit cfb9d95 and run r32, unless the row names another run:
+those figures were measured on the same databases and not measured again.
 
 The top's ECO stage has three steps (r20, r22, r27): a first round with
 every signal net routed again, a second round that starts from the first
@@ -69,43 +63,40 @@ moving a cell or a wire, where setup, slew or a port register's clock
 skew still misses.
 
 Every open item stands in `signoff/pending`. The table compares the targets
-with the measured results; each figure names its run record in `runs/` and
-the commit of the scripts that made it.
+with the measured results of the closing run; each figure names its run
+record in `runs/`. r32 ran at commit cfb9d95.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Batch time, 2,048 primitives, conflict-free | 6,200 cycles | 5,617 (6,249 less 632 stall cycles) | `bvh_builder_tb` workload, r18, d022122; passed again in r27 |
-| Grouped-key emitter pattern, conflict-free | 6,200 cycles | 6,035 | `bvh_builder_tb` emitter, r18, d022122; passed again in r27 |
-| Coverage of lines and branches | 90% | slice 100% and 100%; top 99.77% and 99.62% | r26; r27 |
-| SLVT instances | 0 in every netlist | 0 of 1,636,722 instances in the 16 synthesized, routed and ECO netlists of both levels | `make slvt-final`, r27, 84d50ff |
-| Slice cells | 22,000 planned, 44,000 (`cells`) | 21,162 synthesized | r26 |
-| Top's own cells | 40,000 planned; the size check allows 48,000 (1.5 times `cells`) | 39,912 synthesized, 36,290 logic cells | r27 |
-| Die area | slice 11,780 to 12,255 um2; top 129,050 to 133,870 um2 | slice 12,017 um2; top 131,203 um2 | r26; r27 |
-| Utilization, routed | 54% within one point | slice 54.47%; top 54.03% | r17; r27 |
-| Outline | top 1.2:1, slices square | slice 109.62 um square, top 397.008 by 330.480 um (1.2013:1) | r17; r27 |
-| Monitor keep-out | 30 by 30 um at 0.40 W, 0.55 H, clear of slices | in place, 21.936 um from the nearest slice | `check_floorplan.py`, r27 |
-| Channels between slices | at most 12 um | 10.044 to 10.260 um | `check_floorplan.py`, r27 |
-| Setup at SS | no negative slack | slice +4.7 ps; top +30.3 ps; flat +15.0 ps | r26, 84d50ff; r27 |
-| Hold | no negative slack | slice +13.8 ps at FF; top +3.2 ps at SS and +1.6 ps at FF; flat +10.0 ps at SS and +5.3 ps at FF | r26; r27 |
-| Clock slew at typical | 60 ps | slice 46.5 ps; top 40.4 ps, from the tree as built | r26; r27 |
-| Port skew | 5% of the period from the mean | top 55.7 ps against 58.8 ps (60.4 ps before the swap stage's port-skew pass) | r27, 3aa478b |
-| Data slew | Liberty's 320 ps; 288 ps at every slice input | slice and top within their limits at every corner; flat, no pin over its limit | r26; r27 |
-| Insertion delay and skew (SS) | reported; skew target 16.3 ps between chain neighbours | slice 291.3 ps mean, 56.2 ps skew; top's registers 630.6 ps mean, 197.1 ps skew; the slices' registers 4.8 to 26.7 ps after the top's mean | `make clock-report-slice`, r17; `make clock-report-top`, r27 |
-| Hold buffers after the tree | reported | slice 3,080; top 3,243 (8,874 in r15) | r17; r27 |
-| Static IR drop | slice 1%, top 2% | slice 0.33%; top VDD 1.16%, VSS 1.25%, every slice's power read | r26; r27 |
-| Power on the workload at TT | reported | slice 20.2 mW; top 134.7 mW with each slice's 20.2 mW read | r26; r27 |
-| DRC, LVS, routing | clean | slice clean; top clean, 0 router violations | r26; r27 |
-| Scan shift and captured-pattern unload | every chain | slice 8 chains, 0 bits wrong; top 10 chains, 0 bits wrong, chain 9's TDO register 4 of 4 | `make scan-shift-slice`, r17; `make scan-shift-top`, r27 |
-| Gate-level workload from zero, random and four-state starts | as the RTL and the model | passes on the final netlists | `make gate-workload`, r27 |
-| Mutants, all and control | 85% and 70% | slice 93.3% and 100% (two survivors, both equivalent in legal operation); top 100% and 95% (one survivor, `order_valid` clear, shown by no port) | r26; r27 |
+| Batch time, 2,048 primitives, conflict-free | 6,200 cycles | 5,617 (6,249 less 632 stall cycles), RTL and every gate-level start | `bvh_builder_tb` workload and `make gate-workload`, r32 |
+| Grouped-key emitter pattern, conflict-free | 6,200 cycles | 6,035 | `bvh_builder_tb` emitter, r32 |
+| Coverage of lines and branches | 90% | slice 100% and 100%; top 99.77% and 99.62% | r32 |
+| SLVT instances | 0 in every netlist | 0 of 1,636,722 instances in the 16 synthesized, routed and ECO netlists of both levels | `make slvt-final`, r32 |
+| Slice cells | 22,000 planned, 44,000 (`cells`) | 21,162 synthesized | r32 |
+| Top's own cells | 40,000 planned; the size check allows 48,000 (1.5 times `cells`) | 39,912 synthesized, 36,290 logic cells | r32 |
+| Die area | slice 11,780 to 12,255 um2; top 129,050 to 133,870 um2 | slice 12,017 um2; top 131,203 um2 | r32 |
+| Utilization, routed | 54% within one point | slice 54.47%; top 54.03% | r32 |
+| Outline | top 1.2:1, slices square | slice 109.62 um square, top 397.008 by 330.480 um (1.2013:1) | r32 |
+| Monitor keep-out | 30 by 30 um at 0.40 W, 0.55 H, clear of slices | in place, 21.936 um from the nearest slice | `make check-top-routed`, r32 |
+| Channels between slices | at most 12 um | 10.044 to 10.260 um | `make check-top-routed`, r32 |
+| Setup at SS | no negative slack | slice +4.7 ps; top +30.3 ps; flat +15.0 ps | r32 |
+| Hold | no negative slack | slice +13.8 ps at FF; top +3.2 ps at SS and +1.6 ps at FF; flat +10.0 ps at SS and +5.3 ps at FF | r32 |
+| Clock slew at typical | 60 ps | slice 46.5 ps; top 40.4 ps, from the tree as built | r32 |
+| Port skew | 5% of the period from the mean | slice 41.9 ps, top 55.7 ps, against 58.8 ps | r32 |
+| Data slew | Liberty's 320 ps; 288 ps at every slice input | slice and top within their limits at every corner; flat, no pin over its limit | r32 |
+| Insertion delay and skew (SS) | reported; skew target 16.3 ps between chain neighbours | slice 291.3 ps mean, 56.2 ps skew; top's registers 630.6 ps mean, 197.1 ps skew; the slices' registers 4.8 to 26.7 ps after the top's mean | `make clock-report-slice`, `make clock-report-top`, r32 |
+| Hold buffers after the tree | reported | slice 3,080; top 3,243 (8,874 in r15) | r17; r27, on the databases that r29 rebuilt and r32 signed off |
+| Static IR drop | slice 1%, top 2% | slice 0.33%; top VDD 1.16%, VSS 1.25%, every slice's power read | r32 |
+| Power on the workload at TT | reported | slice 20.2 mW; top 134.7 mW with each slice's 20.2 mW read | r32 |
+| DRC, LVS, routing | clean | slice clean; top clean, 0 router violations | r32 |
+| Scan shift and captured-pattern unload | every chain | slice 8 chains, 0 bits wrong; top 10 chains, 0 bits wrong, chain 9's TDO register 4 of 4 | `make scan-shift-slice`, `make scan-shift-top`, r32 |
+| Scan-path false paths | proved on the routed database | slice and top pass | `make check-scan-paths-slice`, `make check-scan-paths-top`, r32 |
+| Gate-level workload from zero, random and four-state starts | as the RTL and the model | passes on the final netlists | `make gate-workload`, r32 |
+| Mutants, all and control | 85% and 70% | slice 93.3% and 100% (two survivors, both equivalent in legal operation); top 100% and 95% (one survivor, `order_valid` clear, shown by no port) | r32 |
+| Release bars | nothing open | both levels `release: true`, record check passed | release runs, r32 |
 
-The own checks of r27 (flat timing, clock report, SLVT count, routed
-floorplan check, scan shift, gate-level workload and `make handoff`) ran
-again on the swapped database with the second whole run's parasitics. The
-cone check compares the tree stage's input and output, which the swaps do
-not touch, and ran once.
-
-Open items that the table does not show:
+Open items. None fails a sign-off check or an own check; each stands as a
+row of its own in `signoff/pending`, with its figure and cause:
 
 - The chain reorder of the top's tree stage leaves each `scan_out` port on
   its new last register's output, beside that register's logic loads. The
@@ -140,6 +131,13 @@ Open items that the table does not show:
   setup and three of hold. That rests on the tester changing `scan_en`
   only between shift pulses (integration notes, Section 5.2), which no
   check here covers. Sign-off holds `scan_en` constant in each mode.
+- The kit's SRAM views are typical only: timing at the SRAM pins at SS and
+  FF, the clock figures where SRAM pins load the tree, and the IR drop of
+  both levels are estimates, and the SRAM cells of the GDS are empty
+  (integration notes, Section 13).
+- The closing build ran as two invocations of `make signoff` in one
+  checkout (r29, r32), not as one: an unbroken run takes about seven and a
+  half hours at the pinned thread counts.
 
 A clean-checkout run of `.ci/run` passed in 12.7 minutes (r31, commit
 dde9b95).
