@@ -43,6 +43,7 @@ r30  both         dde9b95     own checks      -       -         -      -        
 r31  both         dde9b95     CI              -       -         -      -         -      -      clean-checkout CI passes in 12.7 minutes
 r32  bvh_builder  cfb9d95     clean release   +30.3   0         +1.6   0         0      7,990  release 1.0: both levels pass, own checks pass
 r32  sort_slice   cfb9d95     clean release   +4.7    0         +13.8  -         0      3,426  (same run) slice whole and release runs pass
+r33  both         ffd38ca     CI              -       -         -      -         -      -      clean-checkout CI passes in 17.1 minutes
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
 
 The top's WNS and hold of r10 are the flow's estimates after the clock tree,

@@ -139,8 +139,8 @@ row of its own in `signoff/pending`, with its figure and cause:
   checkout (r29, r32), not as one: an unbroken run takes about seven and a
   half hours at the pinned thread counts.
 
-A clean-checkout run of `.ci/run` passed in 12.7 minutes (r31, commit
-dde9b95).
+A clean-checkout run of `.ci/run` passed in 17.1 minutes (r33, commit
+ffd38ca).
 
 ## Layout of the repository
 
