@@ -104,12 +104,24 @@ slice-eco: slice-final
 # but five bucket gates of the offset update read 60.4 to 64.2 ps of clock
 # slew at TT, over the limit, where the round without it kept them under
 # (r43).
-$(SLICE_ECO1)/6_final.gds: $(SLICE_RESULTS)/6_final.odb flow/common/eco.tcl
+#
+# Every buffered clock net whose slowest sink reads over SLICE_SPLIT_SLEW_PS
+# at TT on the routed base is split in two by the first round, and the
+# clock nets that a round does not touch keep their wires through its full
+# reroute (r46).
+SLICE_SPLIT_SLEW_PS ?= 55
+SLICE_ECO_SKEW      ?= 0
+$(SLICE_ECO1)/6_final.gds: $(SLICE_RESULTS)/6_final.odb flow/common/eco.tcl flow/common/clock_slew_nets.tcl
 	mkdir -p $(SLICE_ECO1)
 	cd $(SLICE_RESULTS) && cp $(ECO_FILES) $(CURDIR)/$(SLICE_ECO1)/
 	TMPDIR=/tmp openroad -no_splash -exit -python flow/common/long_clock_nets.py \
 	    --db $(SLICE_ECO1)/6_final.odb --out $(SLICE_ECO1)/long_clock_nets.txt
-	ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=14 ECO_HOLD_SETUP_MARGIN=10 ECO_REROUTE_ALL=1 \
+	$(SLICE_FLOW) FLOW_VARIANT=eco1 CORNERS=typical SPLIT_DB=$(CURDIR)/$(SLICE_ECO1)/6_final.odb \
+	    SPLIT_SPEF=$(CURDIR)/$(SLICE_ECO1)/6_final.spef SPLIT_SDC=$(CURDIR)/constraints/sort_slice_func.sdc \
+	    SPLIT_SLEW_PS=$(SLICE_SPLIT_SLEW_PS) SPLIT_OUT=$(CURDIR)/$(SLICE_ECO1)/split_clock_nets.txt \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/clock_slew_nets.tcl RUN_LOG_NAME_STEM=clock_slew_nets run
+	ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=14 ECO_HOLD_SETUP_MARGIN=10 ECO_REROUTE_ALL=1 ECO_KEEP_CLOCK_WIRES=1 \
+	    ECO_CLOCK_SKEW=$(SLICE_ECO_SKEW) ECO_SPLIT_NETS=$(CURDIR)/$(SLICE_ECO1)/split_clock_nets.txt \
 	    ECO_DONT_USE=1 ECO_ESTIMATE=1 ECO_CLOCK_NETS=$(CURDIR)/$(SLICE_ECO1)/long_clock_nets.txt $(SLICE_FLOW) FLOW_VARIANT=eco1 run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(SLICE_FLOW) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fill.tcl RUN_LOG_NAME_STEM=eco_fill

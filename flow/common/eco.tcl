@@ -159,6 +159,10 @@ foreach name $long_leaves {
     if {$net eq "NULL"} {
         utl::error FLW 943 "eco: no net $name"
     }
+    if {[dict exists $rerouted $name]} {
+        utl::info FLW 951 "eco: $name took a detour repeater and is not split"
+        continue
+    }
     set driver NULL
     set places {}
     foreach iterm [$net getITerms] {
@@ -383,12 +387,25 @@ if {$incremental} {
 # r20), probably because pin access then sees the wires of other nets.
 # ECO_REROUTE_ALL clears every signal wire first and routes them all again
 # along the guides that global routing keeps, as the first routing did.
+# ECO_KEEP_CLOCK_WIRES keeps the wires of every clock net that the round
+# did not touch: routed again, the slice's leaf clknet_leaf_141 went from
+# 57.5 to 81.2 ps of slew at TT on the same load (r42, r46).
 if {[info exists ::env(ECO_REROUTE_ALL)]} {
+    set keep_clock [expr {[info exists ::env(ECO_KEEP_CLOCK_WIRES)] && $::env(ECO_KEEP_CLOCK_WIRES)}]
+    set kept 0
     foreach net [$block getNets] {
         set wire [$net getWire]
-        if {![$net isSpecial] && $wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        if {[$net isSpecial] || $wire eq "NULL"} {
+            continue
         }
+        if {$keep_clock && [$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+            incr kept
+            continue
+        }
+        odb::dbWire_destroy $wire
+    }
+    if {$keep_clock} {
+        utl::info FLW 950 "eco: $kept untouched clock nets keep their wires"
     }
 }
 # With the other nets' wires kept, the router can stop at DRT-1231 on a pin
