@@ -106,7 +106,8 @@ slice-eco: slice-final
 # (r43).
 #
 # Every buffered clock net whose slowest sink reads over SLICE_SPLIT_SLEW_PS
-# at TT on the routed base is split in two by the first round, and the
+# at TT on the routed base is split in two by the first round, or takes a
+# larger driver where it feeds other clock buffers, and the
 # clock nets that a round does not touch keep their wires through its full
 # reroute (r46).
 SLICE_SPLIT_SLEW_PS ?= 55
@@ -119,9 +120,11 @@ $(SLICE_ECO1)/6_final.gds: $(SLICE_RESULTS)/6_final.odb flow/common/eco.tcl flow
 	$(SLICE_FLOW) FLOW_VARIANT=eco1 CORNERS=typical SPLIT_DB=$(CURDIR)/$(SLICE_ECO1)/6_final.odb \
 	    SPLIT_SPEF=$(CURDIR)/$(SLICE_ECO1)/6_final.spef SPLIT_SDC=$(CURDIR)/constraints/sort_slice_func.sdc \
 	    SPLIT_SLEW_PS=$(SLICE_SPLIT_SLEW_PS) SPLIT_OUT=$(CURDIR)/$(SLICE_ECO1)/split_clock_nets.txt \
+	    SPLIT_UPSIZE_OUT=$(CURDIR)/$(SLICE_ECO1)/upsize_clock_nets.txt \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/clock_slew_nets.tcl RUN_LOG_NAME_STEM=clock_slew_nets run
 	ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=14 ECO_HOLD_SETUP_MARGIN=10 ECO_REROUTE_ALL=1 ECO_KEEP_CLOCK_WIRES=1 \
 	    ECO_CLOCK_SKEW=$(SLICE_ECO_SKEW) ECO_SPLIT_NETS=$(CURDIR)/$(SLICE_ECO1)/split_clock_nets.txt \
+	    ECO_UPSIZE_NETS=$(CURDIR)/$(SLICE_ECO1)/upsize_clock_nets.txt \
 	    ECO_DONT_USE=1 ECO_ESTIMATE=1 ECO_CLOCK_NETS=$(CURDIR)/$(SLICE_ECO1)/long_clock_nets.txt $(SLICE_FLOW) FLOW_VARIANT=eco1 run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(SLICE_FLOW) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fill.tcl RUN_LOG_NAME_STEM=eco_fill
@@ -131,6 +134,7 @@ $(SLICE_ECO)/6_final.gds: $(SLICE_ECO1)/6_final.gds
 	mkdir -p $(SLICE_ECO)
 	cd $(SLICE_ECO1) && cp $(ECO_FILES) $(CURDIR)/$(SLICE_ECO)/
 	ECO_SLEW_MARGIN=25 ECO_HOLD_MARGIN=14 ECO_SETUP_MARGIN=10 ECO_SETUP_REPAIR=1 ECO_FULL_GLOBAL_ROUTE=1 ECO_HOLD_ALLOW_SETUP=1 ECO_ROUTE_RETRIES=4 \
+	    ECO_REROUTE_ALL=1 ECO_KEEP_CLOCK_WIRES=1 \
 	    ECO_DONT_USE=1 ECO_ESTIMATE=1 $(SLICE_FLOW) FLOW_VARIANT=eco run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(SLICE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fill.tcl RUN_LOG_NAME_STEM=eco_fill

@@ -141,6 +141,49 @@ foreach name $detours {
         [expr {($driver_x + $sink_x) / 2.0 / $micron}] [expr {$turn_y / double($micron)}]]
 }
 
+# A clock net that feeds other clock buffers and runs over the slew limit
+# takes its driver one size up the ladder instead of a split (r46).
+set upsize_ladder {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set upsize_nets {}
+if {[info exists ::env(ECO_UPSIZE_NETS)]} {
+    set listing [open $::env(ECO_UPSIZE_NETS)]
+    set upsize_nets [split [string trim [read $listing]] "\n"]
+    close $listing
+}
+foreach name $upsize_nets {
+    if {$name eq ""} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 952 "eco: no net $name"
+    }
+    set driver_inst NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver_inst [$iterm getInst]
+        }
+    }
+    if {$driver_inst eq "NULL"} {
+        utl::error FLW 953 "eco: $name has no driving cell"
+    }
+    set from [[$driver_inst getMaster] getName]
+    set step [lsearch -exact $upsize_ladder $from]
+    if {$step < 0 || $step == [llength $upsize_ladder] - 1} {
+        utl::warn FLW 954 "eco: $name is driven by $from, which the ladder cannot take up"
+        continue
+    }
+    set to [lindex $upsize_ladder [expr {$step + 1}]]
+    $driver_inst swapMaster [[ord::get_db] findMaster $to]
+    foreach iterm [$driver_inst getITerms] {
+        set pin_net [$iterm getNet]
+        if {$pin_net ne "NULL" && ![$pin_net isSpecial]} {
+            dict set rerouted [$pin_net getName] $pin_net
+        }
+    }
+    utl::info FLW 955 "eco: [$driver_inst getName] on $name from $from to $to"
+}
+
 # A long leaf net is split in two along the longer side of its sinks' box.
 # The far half moves to a copy of the leaf buffer, fed from the same net and
 # placed at that half's centre, so that both halves keep the tree's level.
