@@ -422,9 +422,12 @@ foreach group [list registers {*}$instances] {
 # at most buffers between them, and holds only if the capture clock comes
 # late by less than the launch register's clock-to-output delay. Each SI is
 # traced back through buffers and inverters to the register that drives it.
+# A block's scan_out pin that drives a top register directly is followed
+# into the block, to the register behind it: the top of release 1.1 takes
+# eight slice chains so (r47).
 proc chain_launch {pin} {
+    set net [$pin net]
     for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$pin net]
         if {$net eq "NULL"} {
             return ""
         }
@@ -436,8 +439,16 @@ proc chain_launch {pin} {
             return ""
         }
         set cell [[$driver instance] liberty_cell]
+        if {$cell eq "NULL"} {
+            set term [$driver term]
+            if {$term eq "NULL"} {
+                fail "scan path through [get_full_name $driver], which has neither a cell nor a net inside"
+            }
+            set net [$term net]
+            continue
+        }
         if {[$cell is_buffer] || [$cell is_inverter]} {
-            set pin [lindex [get_pins -of_objects [$driver instance] -filter "direction == input"] 0]
+            set net [[lindex [get_pins -of_objects [$driver instance] -filter "direction == input"] 0] net]
             continue
         }
         return [get_pins -quiet [get_full_name [$driver instance]]/CLK]
