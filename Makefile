@@ -99,11 +99,13 @@ ECO_FILES  = 6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v scan_chains.json
 slice-eco: slice-final
 	$(MAKE) --no-print-directory $(SLICE_ECO)/6_final.gds
 
-# The clock skew step of eco.tcl (ECO_CLOCK_SKEW) is left out of the first
-# round. With it the routed round read 44.0 ps of skew at SS against 56.5,
-# but five bucket gates of the offset update read 60.4 to 64.2 ps of clock
-# slew at TT, over the limit, where the round without it kept them under
-# (r43).
+# The clock skew step of eco.tcl (ECO_CLOCK_SKEW) resizes leaves, gate leaves
+# and subtree roots whose registers' mean lies over 12 ps from the mean at
+# SS, before any signal repair. Without a split of the slow gate leaves, it
+# took five bucket gates over 60 ps of clock slew at TT (r43); with the
+# splits and the clock wires kept, the round read 51.6 ps of skew with the
+# port lead aside against 58.0 without the step, one chain pair over
+# 16.3 ps at FF against six, and no clock net over 55 ps at TT (r46).
 #
 # Every buffered clock net whose slowest sink reads over SLICE_SPLIT_SLEW_PS
 # at TT on the routed base is split in two by the first round, or takes a
@@ -111,7 +113,7 @@ slice-eco: slice-final
 # clock nets that a round does not touch keep their wires through its full
 # reroute (r46).
 SLICE_SPLIT_SLEW_PS ?= 55
-SLICE_ECO_SKEW      ?= 0
+SLICE_ECO_SKEW      ?= 1
 $(SLICE_ECO1)/6_final.gds: $(SLICE_RESULTS)/6_final.odb flow/common/eco.tcl flow/common/clock_slew_nets.tcl
 	mkdir -p $(SLICE_ECO1)
 	cd $(SLICE_RESULTS) && cp $(ECO_FILES) $(CURDIR)/$(SLICE_ECO1)/
@@ -123,7 +125,7 @@ $(SLICE_ECO1)/6_final.gds: $(SLICE_RESULTS)/6_final.odb flow/common/eco.tcl flow
 	    SPLIT_UPSIZE_OUT=$(CURDIR)/$(SLICE_ECO1)/upsize_clock_nets.txt \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/clock_slew_nets.tcl RUN_LOG_NAME_STEM=clock_slew_nets run
 	ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=14 ECO_HOLD_SETUP_MARGIN=10 ECO_REROUTE_ALL=1 ECO_KEEP_CLOCK_WIRES=1 \
-	    ECO_CLOCK_SKEW=$(SLICE_ECO_SKEW) ECO_SPLIT_NETS=$(CURDIR)/$(SLICE_ECO1)/split_clock_nets.txt \
+	    ECO_CLOCK_SKEW=$(SLICE_ECO_SKEW) ECO_CLOCK_SKEW_WINDOW=12 ECO_CLOCK_SKEW_KINDS="leaf gate_leaf subtree" ECO_SPLIT_NETS=$(CURDIR)/$(SLICE_ECO1)/split_clock_nets.txt \
 	    ECO_UPSIZE_NETS=$(CURDIR)/$(SLICE_ECO1)/upsize_clock_nets.txt \
 	    ECO_DONT_USE=1 ECO_ESTIMATE=1 ECO_CLOCK_NETS=$(CURDIR)/$(SLICE_ECO1)/long_clock_nets.txt $(SLICE_FLOW) FLOW_VARIANT=eco1 run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
