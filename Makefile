@@ -263,6 +263,9 @@ top-slice-stamp:
 # eco2 variant. A last stage swaps cells for their low-threshold twins where
 # setup or slew still misses, without moving a cell or a wire, and sign-off
 # reads its eco variant. ECO_THREADS gives the rounds their own thread count.
+# Both rounds keep the wires of the clock nets that they do not touch, as the
+# slice's do: routed again, a slice leaf went from 57.5 to 81.2 ps of slew
+# at TT on the same load (r46).
 BVH_BUILDER_ECO1 = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/eco1
 BVH_BUILDER_ECO2 = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/eco2
 BVH_BUILDER_ECO  = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/eco
@@ -276,7 +279,7 @@ $(BVH_BUILDER_ECO1)/6_final.gds: $(BVH_BUILDER_RESULTS)/6_final.odb flow/common/
 	mkdir -p $(BVH_BUILDER_ECO1)
 	cd $(BVH_BUILDER_RESULTS) && cp $(ECO_FILES) $(BVH_BUILDER_ECO1)/
 	ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_SETUP_REPAIR=1 ECO_PADDING=1 ECO_REROUTE_ALL=1 \
-	    ECO_DONT_USE=1 ECO_ESTIMATE=1 ECO_PORT_BUFFERS=1 \
+	    ECO_KEEP_CLOCK_WIRES=1 ECO_DONT_USE=1 ECO_ESTIMATE=1 ECO_PORT_BUFFERS=1 \
 	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco1 run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco1 run \
@@ -295,7 +298,7 @@ $(BVH_BUILDER_ECO2)/6_final.gds: $(BVH_BUILDER_ECO1)/6_final.gds
 	mkdir -p $(BVH_BUILDER_ECO2)
 	cd $(BVH_BUILDER_ECO1) && cp $(ECO_FILES) $(BVH_BUILDER_ECO2)/
 	ECO_SLEW_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=10 ECO_SETUP_REPAIR=1 ECO_PADDING=1 ECO_REROUTE_ALL=1 \
-	    ECO_DONT_USE=1 ECO_ESTIMATE=1 \
+	    ECO_KEEP_CLOCK_WIRES=1 ECO_DONT_USE=1 ECO_ESTIMATE=1 \
 	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco2 run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco2 run \
