@@ -92,6 +92,7 @@ slice-final: slice-route
 # had not touched, so the pin's net loses its wires and routing starts
 # again, up to four times.
 SLICE_ECO1 = $(SLICE_WORK)/results/asap7/sort_slice/eco1
+SLICE_ECO2 = $(SLICE_WORK)/results/asap7/sort_slice/eco2
 SLICE_ECO  = $(SLICE_WORK)/results/asap7/sort_slice/eco
 ECO_FILES  = 6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v scan_chains.json
 
@@ -132,14 +133,30 @@ $(SLICE_ECO1)/6_final.gds: $(SLICE_RESULTS)/6_final.odb flow/common/eco.tcl flow
 	$(SLICE_FLOW) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fill.tcl RUN_LOG_NAME_STEM=eco_fill
 	$(SLICE_FLOW) FLOW_VARIANT=eco1 do-6_report do-gds
 
-$(SLICE_ECO)/6_final.gds: $(SLICE_ECO1)/6_final.gds
-	mkdir -p $(SLICE_ECO)
-	cd $(SLICE_ECO1) && cp $(ECO_FILES) $(CURDIR)/$(SLICE_ECO)/
+# The second round routes every signal net again too: routing only the
+# touched nets ended r42's round at DRT-1231 and then with 326 violations.
+$(SLICE_ECO2)/6_final.gds: $(SLICE_ECO1)/6_final.gds
+	mkdir -p $(SLICE_ECO2)
+	cd $(SLICE_ECO1) && cp $(ECO_FILES) $(CURDIR)/$(SLICE_ECO2)/
 	ECO_SLEW_MARGIN=25 ECO_HOLD_MARGIN=14 ECO_SETUP_MARGIN=10 ECO_SETUP_REPAIR=1 ECO_FULL_GLOBAL_ROUTE=1 ECO_HOLD_ALLOW_SETUP=1 ECO_ROUTE_RETRIES=4 \
 	    ECO_REROUTE_ALL=1 ECO_KEEP_CLOCK_WIRES=1 \
-	    ECO_DONT_USE=1 ECO_ESTIMATE=1 $(SLICE_FLOW) FLOW_VARIANT=eco run \
+	    ECO_DONT_USE=1 ECO_ESTIMATE=1 $(SLICE_FLOW) FLOW_VARIANT=eco2 run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
-	$(SLICE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fill.tcl RUN_LOG_NAME_STEM=eco_fill
+	$(SLICE_FLOW) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fill.tcl RUN_LOG_NAME_STEM=eco_fill
+	$(SLICE_FLOW) FLOW_VARIANT=eco2 do-6_report do-gds
+
+# The last repair swaps the clock buffer of a port register clocked more
+# than 55.8 ps (5% of the period less 3 ps) ahead of the mean at SS for its
+# regular-threshold twin, as the top's last stage does, and setup or slew
+# misses likewise, without moving a cell or a wire. The trial on release
+# 1.0's outline read 59.1 ps on two port registers against 58.8 after its
+# second round, and two swaps took them to 48.0 and 51.8 ps (r48).
+$(SLICE_ECO)/6_final.gds: $(SLICE_ECO2)/6_final.gds flow/common/eco_swap.tcl
+	mkdir -p $(SLICE_ECO)
+	cd $(SLICE_ECO2) && cp $(ECO_FILES) $(CURDIR)/$(SLICE_ECO)/
+	ECO_SWAP_SETUP_MARGIN=8 ECO_SWAP_HOLD_MARGIN=8 \
+	ECO_SWAP_PORT_SKEW_SHARE=0.05 ECO_SWAP_PORT_SKEW_MARGIN=3 ECO_SWAP_PORT_HOLD_MARGIN=3 \
+	    $(SLICE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap
 	$(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # Views for the top, one session a corner: with both corners loaded the fast
@@ -365,6 +382,7 @@ include flow/common/handoff.mk
 # failure, so that one run lists every miss.
 FINAL_NETLISTS = $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.odb \
                  $(SLICE_ECO1)/6_final.v $(SLICE_ECO1)/6_final.odb \
+                 $(SLICE_ECO2)/6_final.v $(SLICE_ECO2)/6_final.odb \
                  $(SLICE_ECO)/6_final.v $(SLICE_ECO)/6_final.odb \
                  $(BVH_BUILDER_RESULTS)/1_2_yosys.v $(BVH_BUILDER_RESULTS)/6_final.v $(BVH_BUILDER_RESULTS)/6_final.odb \
                  $(BVH_BUILDER_ECO1)/6_final.v $(BVH_BUILDER_ECO1)/6_final.odb \

@@ -846,6 +846,17 @@ Core side (um)                    112.32         108.81               107.46
 Die side (um)                     114.48         110.97               109.62
 ================================  =============  ===================  =======================
 
+Release 1.1 derives the outline again by the same rule. Its trial build on
+the frozen outline, through both ECO rounds, routed 3,308.0 um² of cells
+(2,773.9 um² synthesized, grown by 19%), which filled 52.97% of the core,
+outside the 53 to 55% window (runs r46, r48). From that figure the core
+area at 54% is 11,328 um², the core side 106.65 um and the die side
+108.81 um (11,839.6 um², inside the die-area window of 11,780 to
+12,255 um²). The pin channels are 15.876 um and the middle gap 8.018 um,
+and the SRAM origins are (1.080, 65.610), (33.696, 65.610),
+(58.374, 65.610) and (90.990, 65.610) um. The top keeps its frozen outline
+(Section 10.3).
+
 The four SRAMs stand in a row along the north edge of the core, flush with
 it. From the west they are SRAM 0 to 3 (Section 4.2) in orientations MY, R0,
 MY and R0, so the pin edges of SRAMs 0 and 1 face each other across a pin
@@ -898,6 +909,13 @@ Core area at 54%                              119,555 um²           128,289 um�
 Core                                          379.30 by 315.36 um   392.69 by 326.16 um
 Die                                           383.62 by 319.68 um   397.01 by 330.48 um
 ============================================  ====================  ====================
+
+Release 1.1's slices are 108.81 um a side (Section 10.2). The top's routed
+utilization on the frozen outline stays inside the 53 to 55% window (54.22%
+with release 1.0's slices, run r47, and about 53.7% with the new ones), so
+the top keeps the frozen outline, which its script derives from the frozen
+slice side of 109.62 um, and places the smaller slices by the rules of
+Section 10.4.
 
 The frozen die is 397.008 by 330.480 um, and its core runs from
 (2.160, 2.160) to (394.848, 328.320) um. After rounding, the placed area
@@ -1118,10 +1136,10 @@ joined to the register tree afterwards, each through a buffer of its own fed
 from the net that feeds the nearest leaf buffer, so that each SRAM is clocked
 with the registers that feed it and capture its output while its 25 fF clock
 pin stays off the leaf nets. At the top, each SRAM's buffer is made before
-the tree and joins the subtrees like a register (Section 11.8). In the
-slice, leaf clusters hold at most 12 sinks within 20 um, and the trunk has a
-buffer every 30 um, to keep every clock pin under the 60 ps slew limit at
-the typical corner. ``fab_clk`` and ``tck`` enter at the south edge and get
+the tree and joins the subtrees like a register (Section 11.8). In release
+1.0's slice, leaf clusters held at most 12 sinks within 20 um, and the trunk
+had a buffer every 30 um, to keep every clock pin under the 60 ps slew limit
+at the typical corner; release 1.1's slice tree is that of Section 11.10. ``fab_clk`` and ``tck`` enter at the south edge and get
 small trees of their own near the register file and the test port. Clock
 wires are estimated on M5. Clock gates are integrated
 clock gates behind the ``clock_gate`` wrapper, with their test enable on
@@ -1572,3 +1590,72 @@ Registers                       3,083 (1.673 mW)    10,716 (2.995 mW)
 Release 1.1 aims the clock network and registers at 2.6 mW in the slice
 and at 25% under release 1.0 at the top, 4.92 mW. Both goals are part of
 each level's own sign-off configuration.
+
+11.10 Slice clock tree
+----------------------
+
+Release 1.1's slice tree is built by the flow's own scripts, as the top's
+is (Section 11.8). Root buffers beside the south clock pin drive one branch
+to each of six register groups, with a repeater on a wire over 90 um. A
+branch ends in a tap, which drives the clock gates of its group and,
+through a free buffer that stands in for a gate's delay, the group's
+ungated registers, or in a gate of its own where that gate feeds other
+gates (the histogram tally and the offset update). Gates and free buffers
+drive leaves, the tally and offset gates drive gate leaves, and the bucket
+gates drive their nine registers, so that every register sits three stages
+below the end of its branch. A head gate placed beyond its 75 um reach is
+pulled back to it by up to 50 um. The tree is built from the sizes below
+and then balanced at SS with placement estimates in steps of ``BUFx2``
+within a 15 ps window. The input port registers (``cfg_*``, ``in_*``,
+``run_ready``, ``mem_*``) hang on subtrees of their own, aimed 40 ps ahead of
+the others at SS for their hold need (Section 11.5).
+
+==============  ========  ====================================================
+Stage           Cell      Load it drives
+==============  ========  ====================================================
+trunk root      BUFx12    one branch over up to 90 um (15 fF) of wire
+tap             BUFx16f   a group's clock gates and free buffers, up to 40 fF
+free            BUFx12    the leaves of a group's ungated registers
+leaf            BUFx12f   up to 24 fF of clock pins (48 registers) within
+                          30 um, or 12 fF within 24 um in and below the SRAM
+                          gaps
+gate leaf       BUFx12f   up to 24 fF of gate clock pins (11 gates) within
+                          60 um
+subtree root    BUFx12    up to five leaf inputs, where a driver would see
+                          more than eight leaves or 30 fF
+balance         BUFx2     one clock input of 1 to 6 fF
+==============  ========  ====================================================
+
+Leaves, subtree roots, free buffers and trunk roots are then sized to the
+load of their nets: each takes the smallest of ``BUFx4f`` (up to 16 fF),
+``BUFx6f`` (24 fF) and ``BUFx12f`` (42 fF) that holds it, each limit being the
+load at which the size's output reaches 35 ps at TT from a 40 ps input,
+10 ps under the gates' aim, since these nets route on M2 and M3. The clock
+gates take the size that holds their load at about 45 ps at TT, three
+quarters of each size's load at 60 ps: ``ICGx1`` up to 5.0 fF, ``ICGx2``
+9.7, ``ICGx3`` 14.4, ``ICGx4`` 19.1, ``ICGx5`` 23.0, ``ICGx6p67DC`` 32.4 and
+``ICGx8DC`` 38.8, with the head gates from ``ICGx6p67DC``.
+
+The slice's first ECO round mends the routed tree before any signal
+repair. Each buffered clock net whose slowest sink reads over 55 ps at TT
+on the routed base is split in two, the far half of its sinks moving to a
+copy of its buffer, or, where it feeds other clock buffers, takes a driver
+one size larger. A clock skew step then resizes each leaf, gate leaf and
+subtree root whose registers' mean lies more than 12 ps from the mean of
+all registers at SS by one size toward it, where no clock pin of its nets
+passes 60 ps at SS. Both rounds route every signal net again and keep the
+wires of the clock nets that they do not touch. The last stage swaps the
+clock buffer of a port register more than 55.8 ps ahead of the mean at SS
+for its regular-threshold twin (Section 9.3). The trial of this tree on
+release 1.0's outline (runs r46 and r48) read the figures below, with the
+port lead aside; the outline was then derived again (Section 10.2).
+
+==========================================  ==============  ==============
+Figure                                      Release 1.0     Trial (r48)
+==========================================  ==============  ==============
+Mean insertion at SS                        291.3 ps        219.1 ps
+Skew at SS, port lead aside                 56.2 ps (all)   50.1 ps
+Chain pairs over 16.3 ps at FF              -               1 of 2,631
+Clock network and registers at TT           3.466 mW        2.529 mW
+Clock nets over 55 ps at TT                 -               0
+==========================================  ==============  ==============

@@ -57,6 +57,9 @@ r42  sort_slice   6251c2a     ECO round 1     +34.7   0         +4.2   0        
 r43  sort_slice   dbaebea     ECO round 1     +41.0   0         +11.9  -         0      -      clock skew step 44.0 ps, 5 new TT slews: left out
 r44  both         77b0752     CI              -       -         -      -         -      -      clean-checkout CI passes in 23.9 minutes
 r45  bvh_builder  77b0752     clock tree      +15.0   -         +13.7  -         -      -      own placement: 473.2 ps mean, slice pin 247.7
+r46  sort_slice   f85aaa4     ECO round 1     +34.9   0         +6.6   -         0      3,306  slow leaves split, clock wires kept: skew 51.6 ps
+r47  bvh_builder  7b0d6d6     detailed route  -3.9    -         -25.5  -         0      8,587  routed trial: 453.7 ps, 82.0 ps; 11.990 mW clock+regs
+r48  sort_slice   ee13c60     ECO, swap       +34.0   0         +12.8  -         0      3,308  clocks pass; 52.97%: outline derived again at 54%
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
 
 The top's WNS and hold of r10 are the flow's estimates after the clock tree,

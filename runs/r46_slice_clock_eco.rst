@@ -73,12 +73,11 @@ net's driver up a size instead; its TT listing then read
 buffer pin, with every register clock pin under 55 ps. Trial 2s adds the
 skew step, which moved that subtree again, and no clock net read over
 55 ps. Trial 2s is the configuration now in the ``Makefile``; its first
-round's database went on to the second round (recorded below when it
-finishes).
+round's database went on to the second round (r48).
 
 Routed utilization of trial 2s's first round is 52.95% (3,305.7 um² of
 cells and 2,809.0 um² of SRAMs on an 11,547.7 um² core), still 0.05 points
 under the 53% floor of the outline rule.
 
-Not run here: the second round's figures, the sign-off run, the
-gate-level workload and the scan runs on the netlist.
+Trial 1's chain pairs at FF were not read (-). Not run here: the sign-off
+run, the gate-level workload and the scan runs on the netlist.
