@@ -8,12 +8,13 @@ slices (`sort_slice`), merges the four runs and emits a binary tree of
 from a JTAG-style test port. The block is built on ASAP7 without SLVT cells
 at 850 MHz (1.176 ns at SS, 0.63 V, 100 C).
 
-![Routed top](runs/bvh_builder_routed.png)
+![Routed top](runs/bvh_builder_routed_r47.png)
 
-The routed top of release 1.0 (run r27, signed off in r32): the four
-slices (green) along the north and east edges, the bounds-store SRAMs in
-the south-west and the node SRAM in the south-east (blue), the monitor
-keep-out (red) and the top's own cells (dark blue).
+Release 1.1's top, routed as a trial (r47): the four slices (green) along
+the north and east edges, the SRAMs (blue), the keep-out (red), the top's
+cells (dark blue) and the clock trunk on M6 and M7 (magenta) from the south
+clock pin to the slices' pins and the register taps (yellow). Release 1.0's
+signed-off top is `runs/bvh_builder_routed.png` (r27, r32).
 
 ## Releases
 
@@ -31,7 +32,7 @@ stays buildable from its tag.
 
 **Release 1.1** lowers the clock power and the insertion delay of both
 levels with clock gates that replace load enables and with designed clock
-trees (specification, Sections 11.4 and 11.7). It changes the RTL after
+trees (specification, Sections 11.7, 11.8 and 11.10). It changes the RTL after
 freeze for that reason alone, with every port cycle for cycle as in release
 1.0:
 
@@ -41,22 +42,19 @@ freeze for that reason alone, with every port cycle for cycle as in release
   release 1.0 held with a multiplexer is gated only where its input equals
   its output with the enable low (r36, r39).
 - RTL checks: both locked benches, coverage and the mutant bars pass, and
-  `make slice-lockstep` and `make top-lockstep` find no port differing from
-  release 1.0's RTL in any cycle (r35, r39).
-- Release 1.0's baseline (r34): the clock network and registers take
-  3.466 mW in the slice and 6.554 mW in the top's own cells at TT, so the
-  goals are 2.6 mW and 4.92 mW (specification, Section 11.9).
-- Slice layout: a development build through the first ECO round (r42)
-  meets the power goal (2.520 mW) and the insertion target (218.0 ps at
-  SS), and misses clock slew (81.2 ps on 32 pins), skew with the port lead
-  aside (56.5 ps), hold margin (+4.2 ps) and the utilization window
-  (52.93%). Its second ECO round did not route clean.
-- Top layout: the designed tree (trunk on M6 and M7 to the slices' pins
-  and register hubs) reads 437.7 ps at SS on release 1.0's placement (r41)
-  and 473.2 ps on its own, against the r42 slice (r45), both on placement
-  estimates. The release 1.1 top is not routed. Its
-  gated-off share falls from 80.3% to 50.4%, since the node queue's slots
-  take SRAM read data (r35), which puts its power goal out of reach.
+  the lockstep runs find no port differing from release 1.0 (r35, r39).
+- Baseline (r34): clock network and registers take 3.466 mW in the slice
+  and 6.554 mW in the top's cells at TT; goals 2.6 and 4.92 mW.
+- Slice: a trial on release 1.0's outline through both ECO rounds and a
+  threshold swap passes every clock check (slew 55.96 ps at TT, port skew
+  55.6 ps) with 2.529 mW and 219.1 ps of mean insertion; skew with the
+  port lead aside is 50.1 ps against 40 (r46, r48). It fills 52.97% of
+  its core, so the outline is derived again at 54% (108.81 um die), and
+  the slice is being rebuilt on it.
+- Top: routed as a trial against an earlier slice (r47), its registers
+  read 453.7 ps of mean insertion (derived target 442.2 ps) and 82.0 ps
+  of skew. Its clock network and registers take 11.990 mW, since
+  registers that take SRAM read data stay on the ungated clock (r35).
 
 Nothing of release 1.1 is signed off, and its open items stand in
 `signoff/pending`.
@@ -82,14 +80,13 @@ Release 1.1's targets and its best figures so far are in the last rows.
 | DRC, LVS, routing | clean | clean at both levels |
 | Mutants, all and control | 85%, 70% | slice 93.3%, 100%; top 100%, 95% |
 Release 1.1 adds the targets below, at SS unless named. None is met on a
-signed-off layout yet; r42 is the slice's first ECO round, not a signed-off
-database.
+signed-off layout yet; r47 and r48 are trial layouts.
 
 | Target | Limit | Release 1.0 | Release 1.1 so far |
 |---|---|---|---|
-| Mean insertion at the registers | slice 230 ps; top 560 ps or the derived figure | 291.3 ps; 630.6 ps | slice 218.0 ps (r42); top 473.2 ps before routing (r45) |
-| Skew at the registers | slice 40 ps; top 100 ps | 56.2 ps; 197.1 ps | slice 56.5 ps, lead aside (r42); top 66.9 ps (r41) |
-| Clock network and registers, TT workload | slice 2.6 mW; top 4.92 mW | 3.466 mW; 6.554 mW (r34) | slice 2.520 mW (r42); top not measured |
+| Mean insertion at the registers | slice 230 ps; top 560 ps or the derived figure | 291.3 ps; 630.6 ps | slice 219.1 ps (r48); top 453.7 ps (r47) |
+| Skew at the registers | slice 40 ps; top 100 ps | 56.2 ps; 197.1 ps | slice 50.1 ps, lead aside (r48); top 82.0 ps (r47) |
+| Clock network and registers, TT workload | slice 2.6 mW; top 4.92 mW | 3.466 mW; 6.554 mW (r34) | slice 2.529 mW (r48); top 11.990 mW (r47) |
 
 ## Open items
 
