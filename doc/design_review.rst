@@ -296,8 +296,9 @@ The table lists every finding with its severity and fix.
        micron plus the slice's insertion delay.
      - the top's clock report (``make clock-report-top``); the top's tree on
        release 1.0's placement reads 437.7 ps against the 425.2 ps that
-       the derivation gives with a 213 ps slice (r41); the release 1.1 top
-       has not been routed yet
+       the derivation gives with a 213 ps slice (r41); the release 1.1 top,
+       routed as a trial against an earlier slice, reads 453.7 ps against
+       the 442.2 ps derived from release 1.0's placement (r47)
    * - G5
      - Fewer hold and clock buffers take the slice under 53% on its fixed
        outline. The slice is 54.47% and can lose only about 170 um2 of
@@ -308,6 +309,8 @@ The table lists every finding with its severity and fix.
        55% gets its outline derived again at 54%, with its ``die_area_um2``
        goal pending until the limits follow.
      - the routed floorplan check of both levels; the slice's trial (r37)
-       routed at 53.3%, and the slice's development build at 52.93% after
-       its first ECO round (r42), under the window, so the outline rule
-       applies unless the last repairs add the area
+       routed at 53.3%, its development build at 52.93% after its first
+       ECO round (r42) and at 52.97% after both (r48), under the window, so
+       the slice's outline is derived again at 54% (108.81 um, inside the
+       die-area window, so no goal is pending); the top's stays inside its
+       window (54.22%, r47) and keeps its outline
