@@ -416,7 +416,10 @@ dict for {name net} $touched {
 }
 
 if {$incremental} {
-    global_route -end_incremental
+    # The top's second round of its release 1.1 trial stopped here at
+    # GRT-0116 after 16 nets (r47). As below, the detailed router resolves
+    # such a spot and its violations are judged after routing.
+    global_route -end_incremental -allow_congestion
 } else {
     # The slice's second round of release 1.1 met one gcell with no
     # horizontal track left (usage 1, capacity 0, beside a hold buffer) and
