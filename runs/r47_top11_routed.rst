@@ -86,3 +86,17 @@ open (pending row ``top_capture_rule_power``).
 
 Not run: the ECO rounds, port skew, clock slew and the other checks of
 the top's sign-off, and the top against the final slice.
+
+ECO rounds on the trial
+-----------------------
+
+The top's two ECO rounds and its swap stage then ran on this trial (eight
+threads, the trial's slice views given by ``SLICE_RESULTS`` and
+``SLICE_GDS``), with the untouched clock nets keeping their wires (1,412
+in the second round). The second round first stopped at GRT-0116 in its
+incremental global route after 16 nets; with that route going on past the
+congestion, as the full route already did (``flow/common/eco.tcl``), both
+rounds ended their detailed routes with 0 violations. The swap stage
+found no port register beyond its limit and swapped nothing. The swap
+session read +11.89 ps of setup and +3.99 ps of hold with the flow's one
+extraction. No sign-off run was made on the trial.

@@ -16,15 +16,16 @@ bvh_builder,setup_slack_ns,0.030342
 bvh_builder,synth_cells,39912
 bvh_builder,timed_endpoints,48674
 bvh_builder,wire_length_um,712764
-sort_slice,cell_area_um2,3425.69
-sort_slice,core_area_um2,11547.7
-sort_slice,die_area_um2,12016.5
+sort_slice,cell_area_um2,3210.97
+sort_slice,clock_register_power_mw,2.43557
+sort_slice,core_area_um2,11374.2
+sort_slice,die_area_um2,11839.6
 sort_slice,excepted_endpoints,8
 sort_slice,exceptions,3
-sort_slice,hold_slack_ns,0.013823
+sort_slice,hold_slack_ns,0.011427
 sort_slice,period_ns,1.176
-sort_slice,power_mw,20.2132
-sort_slice,setup_slack_ns,0.004663
-sort_slice,synth_cells,21162
-sort_slice,timed_endpoints,13206
-sort_slice,wire_length_um,165058
+sort_slice,power_mw,19.1571
+sort_slice,setup_slack_ns,0.046869
+sort_slice,synth_cells,20854
+sort_slice,timed_endpoints,13452
+sort_slice,wire_length_um,168719
