@@ -45,19 +45,20 @@ freeze for that reason alone, with every port cycle for cycle as in release
   the lockstep runs find no port differing from release 1.0 (r35, r39).
 - Baseline (r34): clock network and registers take 3.466 mW in the slice
   and 6.554 mW in the top's cells at TT; goals 2.6 and 4.92 mW.
-- Slice: a trial on release 1.0's outline through both ECO rounds and a
-  threshold swap passes every clock check (slew 55.96 ps at TT, port skew
-  55.6 ps) with 2.529 mW and 219.1 ps of mean insertion; skew with the
-  port lead aside is 50.1 ps against 40 (r46, r48). It fills 52.97% of
-  its core, so the outline is derived again at 54% (108.81 um die), and
-  the slice is being rebuilt on it.
+- Slice: on its outline derived again at 54% (108.81 um die; its trial
+  on release 1.0's outline filled 52.97%, r48), a development build
+  passes its whole sign-off run, SIGNOFF PASS at 09e9cfa (r50): 2.436 mW
+  of clock network and registers, 208.8 ps mean insertion, clock slew
+  51.4 ps at TT. Skew with the port lead aside is 47.2 ps against 40.
 - Top: routed as a trial against an earlier slice (r47), its registers
   read 453.7 ps of mean insertion (derived target 442.2 ps) and 82.0 ps
   of skew. Its clock network and registers take 11.990 mW, since
   registers that take SRAM read data stay on the ungated clock (r35).
+- Gate level: from a four-state start twelve nodes stay unknown (r49).
 
-Nothing of release 1.1 is signed off, and its open items stand in
-`signoff/pending`.
+Release 1.1 is not signed off: the top is still to be built on the new
+slice, and the closing build to be run. Its open items stand in
+`signoff/pending`; `runs/signoff.csv` holds r50's slice figures.
 
 ## Targets
 
@@ -80,13 +81,13 @@ Release 1.1's targets and its best figures so far are in the last rows.
 | DRC, LVS, routing | clean | clean at both levels |
 | Mutants, all and control | 85%, 70% | slice 93.3%, 100%; top 100%, 95% |
 Release 1.1 adds the targets below, at SS unless named. None is met on a
-signed-off layout yet; r47 and r48 are trial layouts.
+closing build yet; r50 is the slice's development build, r47 a trial top.
 
 | Target | Limit | Release 1.0 | Release 1.1 so far |
 |---|---|---|---|
-| Mean insertion at the registers | slice 230 ps; top 560 ps or the derived figure | 291.3 ps; 630.6 ps | slice 219.1 ps (r48); top 453.7 ps (r47) |
-| Skew at the registers | slice 40 ps; top 100 ps | 56.2 ps; 197.1 ps | slice 50.1 ps, lead aside (r48); top 82.0 ps (r47) |
-| Clock network and registers, TT workload | slice 2.6 mW; top 4.92 mW | 3.466 mW; 6.554 mW (r34) | slice 2.529 mW (r48); top 11.990 mW (r47) |
+| Mean insertion at the registers | slice 230 ps; top 560 ps or the derived figure | 291.3 ps; 630.6 ps | slice 208.8 ps (r50); top 453.7 ps (r47) |
+| Skew at the registers | slice 40 ps; top 100 ps | 56.2 ps; 197.1 ps | slice 47.2 ps, lead aside (r50); top 82.0 ps (r47) |
+| Clock network and registers, TT workload | slice 2.6 mW; top 4.92 mW | 3.466 mW; 6.554 mW (r34) | slice 2.436 mW (r50); top 11.990 mW (r47) |
 
 ## Open items
 
