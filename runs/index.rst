@@ -62,6 +62,7 @@ r47  bvh_builder  7b0d6d6     detailed route  -3.9    -         -25.5  -        
 r48  sort_slice   ee13c60     ECO, swap       +34.0   0         +12.8  -         0      3,308  clocks pass; 52.97%: outline derived again at 54%
 r49  both         ba10e5b     gate workload   -       -         -      -         -      -      trial netlists: four-state start leaves 12 nodes unknown
 r50  sort_slice   09e9cfa     sign-off        +46.9   0         +11.4  -         0      3,211  new outline: SIGNOFF PASS, 2.436 mW, skew 47.2 ps
+r51  both         51bacdb     CI              -       -         -      -         -      -      clean-checkout CI passes in 21.1 minutes
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
 
 The top's WNS and hold of r10 are the flow's estimates after the clock tree,

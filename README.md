@@ -107,4 +107,4 @@ The test command is `make ci`, which `.ci/run` calls. The closing build is
 targets and what each check covers are in `doc/build.rst`, the design in
 `doc/specification.rst` and `doc/interface.rst`, and the runs in
 `runs/index.rst`.
-A clean-checkout run of `.ci/run` passed in 23.9 minutes (r44, commit 77b0752).
+A clean-checkout run of `.ci/run` passed in 21.1 minutes (r51, commit 51bacdb).
