@@ -390,7 +390,7 @@ FINAL_NETLISTS = $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/6_final.v $(SLICE
                  $(BVH_BUILDER_ECO)/6_final.v $(BVH_BUILDER_ECO)/6_final.odb
 
 OWN_SIGNOFF_CHECKS = slvt-final check-slice-routed check-top-routed \
-                     scan-shift-slice scan-shift-top reset-x-slice reset-x-top \
+                     scan-shift-slice scan-shift-top reset-x-slice reset-x-top reset-race \
                      check-scan-paths-slice check-scan-paths-top slice-ingest-check slice-lockstep \
                      top-lockstep check-top-root gate-activity-slice gate-activity-top check-top-cones \
                      flat-timing clock-report-slice clock-report-top gate-workload
@@ -454,7 +454,7 @@ ci: model-test cases-check platform
 	mkdir -p $(CI_DIR)
 	$(MAKE) --no-print-directory bench-top > $(CI_DIR)/bench-top.log 2>&1 & top=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory bench-slice reset-x-slice reset-x-top check-top-root early-slice check-slice scan-shift-slice \
+	$(MAKE) --no-print-directory bench-slice reset-x-slice reset-x-top reset-race check-top-root early-slice check-slice scan-shift-slice \
 	    early-top slvt || status=1; \
 	wait $$top || status=1; \
 	cat $(CI_DIR)/bench-top.log; \

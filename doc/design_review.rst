@@ -79,10 +79,13 @@ The table lists every finding with its severity and fix.
        update.
      - high
      - Each reset is synchronized into the other domains, four-phase
-       handshakes clear on both sides when either side is in reset, and ports
-       refuse while the far side is in reset.
+       handshakes clear on both sides when either side is in reset, a
+       request's fields are left unchanged by the requesting side's reset,
+       and ports refuse while the far side is in reset.
      - ``bvh_builder_tb:resets`` (each reset alone, in every cycle of a
-       crossing, and an access in the first cycle after it)
+       crossing, and an access in the first cycle after it) and
+       ``make reset-race`` (timed, a fabric reset 400 ps after a register
+       write's request edge at 48 core clock phases)
    * - R7
      - A core reset after beat 1,000 makes beat 1,001 a header with a count
        taken from ID bits, so framing is lost and counts over 2,048 overwrite

@@ -67,6 +67,12 @@ reset-x-slice:
 reset-x-top:
 	$(PYTHON) scripts/reset_x_check.py top --work $(OWN_CHECKS)/reset_x_top
 
+# A fabric reset placed inside its input budget after a register write's
+# request edge, swept over the core clock phase
+.PHONY: reset-race
+reset-race:
+	$(PYTHON) scripts/reset_race_check.py --work $(OWN_CHECKS)/reset_race
+
 # ---------------------------------------------------------------------------
 # Flat timing and clock insertion
 # ---------------------------------------------------------------------------

@@ -82,12 +82,11 @@ module ahb_regfile (
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // Request fields
+    // Request fields, held while reg_req is high. A fabric reset leaves them
+    // as they are, because the core can still take a request that the reset
+    // drops until its synchronizers show the reset.
     always_ff @(posedge fab_clk) begin
-        if (!fab_rst_n) begin
-            reg_write <= 1'b0;
-            reg_addr  <= 6'd0;
-        end else if (core_access) begin
+        if (fab_rst_n && core_access) begin
             reg_write <= ahb_hwrite;
             reg_addr  <= ahb_haddr[7:2];
         end
@@ -99,11 +98,10 @@ module ahb_regfile (
 
     // The write data is taken from the pins and stays on the root clock, so
     // that the clock tree can lead it as an input port register. scan_en
-    // loads it as the gate of release 1.0 did.
+    // loads it as the gate of release 1.0 did. It has no reset, for the same
+    // reason as the request fields.
     always_ff @(posedge fab_clk) begin
-        if (!fab_rst_n) begin
-            reg_wdata <= 32'd0;
-        end else if ((start && reg_write) || scan_en) begin
+        if ((fab_rst_n && start && reg_write) || scan_en) begin
             reg_wdata <= ahb_hwdata;
         end
     end
