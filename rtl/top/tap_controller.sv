@@ -239,22 +239,28 @@ module tap_controller (
         end
     end
 
-    // Request fields, held while test_req is high. A test reset leaves them
-    // as they are, because the core can still take a request that the reset
-    // drops until its synchronizers show the reset.
+    // Request fields, held while test_req is high
     clock_gate u_request_gate (
         .clk         (tck),
-        .enable      (start && tck_rst_n),
+        .enable      (start || !tck_rst_n),
         .test_enable (scan_en),
         .gated_clk   (request_clk)
     );
 
     always_ff @(posedge request_clk) begin
-        test_write <= (data_shift[1:0] == CODE_WRITE);
-        test_macro <= address[4:0];
-        test_row   <= address[12:5];
-        test_lane  <= address[15:13];
-        test_wdata <= data_shift[33:2];
+        if (!tck_rst_n) begin
+            test_write <= 1'b0;
+            test_macro <= 5'd0;
+            test_row   <= 8'd0;
+            test_lane  <= 3'd0;
+            test_wdata <= 32'd0;
+        end else begin
+            test_write <= (data_shift[1:0] == CODE_WRITE);
+            test_macro <= address[4:0];
+            test_row   <= address[12:5];
+            test_lane  <= address[15:13];
+            test_wdata <= data_shift[33:2];
+        end
     end
 
     // Last word read
