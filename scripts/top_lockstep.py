@@ -56,8 +56,9 @@ def run_logged(command, log, timeout, cwd):
             raise CheckError(f"{log.name}: no end within {timeout} s") from error
 
 
-def reference_sources(commit, folder):
-    """Writes the top RTL of the commit with every module renamed."""
+def reference_sources(commit, patches, folder):
+    """Writes the top RTL of the commit, with the patches applied and every
+    module renamed."""
     listed = subprocess.run(["git", "-C", str(ROOT), "ls-tree", "--name-only", f"{commit}:{TOP_RTL}"],
                             capture_output=True, text=True)
     names = [name for name in listed.stdout.split() if name.endswith(".sv")]
@@ -70,6 +71,19 @@ def reference_sources(commit, folder):
         if shown.returncode != 0:
             raise CheckError(f"cannot read {TOP_RTL}/{name} at {commit}")
         texts[name] = shown.stdout
+    if patches:
+        original = folder / "patched"
+        subprocess.run(["rm", "-rf", str(original)], check=True)
+        (original / TOP_RTL).mkdir(parents=True)
+        for name, text in texts.items():
+            (original / TOP_RTL / name).write_text(text)
+        for patch in patches:
+            applied = subprocess.run(["git", "apply", "-p1", str(patch.resolve())], cwd=original,
+                                     capture_output=True, text=True)
+            if applied.returncode != 0:
+                raise CheckError(f"{patch} does not apply to {TOP_RTL} at {commit}: "
+                                 f"{applied.stderr.strip()}")
+        texts = {name: (original / TOP_RTL / name).read_text() for name in texts}
     modules = sorted({found for text in texts.values()
                       for found in re.findall(r"^module\s+(\w+)", text, re.M)})
     if "bvh_builder" not in modules:
@@ -112,6 +126,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--reference", required=True, help="commit of release 1.0")
+    parser.add_argument("--reference-patch", type=Path, action="append", default=[],
+                        help="patch applied to the reference RTL, relative to the checkout")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--seeds", type=int, nargs="+", default=[1], help="Verilator seeds of every test")
     parser.add_argument("--timeout", type=int, default=600, help="limit of each test in s")
@@ -138,8 +154,10 @@ def main():
             raise CheckError(f"the bench has no test among {' '.join(args.tests)} or not all of them")
 
     # Sources
-    reference, modules = reference_sources(args.reference, work / "reference")
-    print(f"release 1.0 top at {args.reference}: {len(reference)} files, {modules} modules renamed")
+    patches = [sources / patch for patch in args.reference_patch]
+    reference, modules = reference_sources(args.reference, patches, work / "reference")
+    print(f"release 1.0 top at {args.reference}: {len(reference)} files, {modules} modules renamed, "
+          f"patches: {' '.join(str(patch) for patch in args.reference_patch) or 'none'}")
     icg = work / "icg_model.sv"
     icg.write_text(ICG_MODEL)
     files = [sources / path for path in [*design["files"], *bench["files"], str(PAIR)]]

@@ -184,12 +184,16 @@ slice-lockstep:
 # Top lockstep
 # ---------------------------------------------------------------------------
 # The top bench's tests with the release 1.0 top bound beside the top, all
-# outputs compared in every sample while scan_en is low.
+# outputs compared in every sample while scan_en is low. The reference
+# carries the fabric reset mend, without which a fabric reset in a write to
+# CTRL can change CTRL differently.
 OWN_TOP_RELEASE ?= cfb9d95
+OWN_TOP_PATCHES ?= tests/lockstep/release10_fabric_reset.patch
 
 .PHONY: top-lockstep
 top-lockstep:
 	$(PYTHON) scripts/top_lockstep.py --reference $(OWN_TOP_RELEASE) \
+	    $(foreach patch,$(OWN_TOP_PATCHES),--reference-patch $(patch)) \
 	    --jobs $(OWN_LOCKSTEP_JOBS) --work $(OWN_CHECKS)/top_lockstep
 
 # ---------------------------------------------------------------------------
