@@ -1,6 +1,6 @@
-=========================================
+============================================
 r52: Fabric Reset Against a Register Write
-=========================================
+============================================
 
 A fabric reset placed 400 ps after a register write's request edge, inside
 the 470 ps input budget of ``fab_rst_n``, cleared the request fields
