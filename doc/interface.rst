@@ -88,25 +88,52 @@ Reserved bits read as zero and ignore writes. A write to a read-only
 register is ignored with an OKAY response. Each transfer gets one of the
 responses below.
 
-======================================================  ==============================
-Transfer                                                Response
-======================================================  ==============================
-to ID, any time                                         OKAY, no wait state
-to a core register, core running                        OKAY after wait states
-to a core register while the core is in reset           ERROR
-to a core register as the core enters reset            ERROR
-to an offset above 0x2C                                 ERROR
-with ``ahb_hsize`` other than 2 or an unaligned address ERROR
-IDLE or BUSY transfer                                   OKAY, no wait state
-======================================================  ==============================
+=========================================================  ==============================
+Transfer                                                   Response
+=========================================================  ==============================
+a word transfer to ID, any time                            OKAY, no wait state
+to a core register, core running                           OKAY after wait states
+to a core register while the core is in reset              ERROR
+to a core register as the core enters reset                ERROR
+to an offset above 0x2C                                    ERROR
+with ``ahb_hsize`` other than 2 or an unaligned address    ERROR
+IDLE or BUSY transfer                                      OKAY, no wait state
+=========================================================  ==============================
 
 An ERROR response takes two cycles, ``ahb_hresp`` high with ``ahb_hreadyout``
 low and then high, as AHB-Lite requires.
 
 ``BATCH_CYCLES`` counts the batch time of the Bittern-BVH Builder
 Specification, Section 2.3, also when ``node_ready`` is low in the batch.
-``BATCHES``, ``BATCH_CYCLES`` and ``STALLS0`` to ``STALLS3`` change in the
-cycle in which the batch's last node is accepted.
+
+A read returns the value that the register holds in a ``core_clk`` cycle
+within the read's data phase. The register file follows events at the ports
+with the latencies below. Each is the largest number of cycles of the clock
+named, counted from the cycle of the event to the first cycle that shows the
+result. An event on another clock or at a pin counts from the cycle of the
+named clock in which it occurs. Each bound through a synchronizer allows one
+cycle for its first stage to miss a change that comes close to its clock edge.
+
+======================================================  ==============================================  ==========================
+Event                                                   Result                                          Latency
+======================================================  ==============================================  ==========================
+A header is accepted                                    ``STATUS.BUSY`` set                             3 ``core_clk``, or 18 if a
+                                                                                                        test request is served
+                                                                                                        first
+A header with a bad count or bounds is accepted         ``ERROR.COUNT`` or ``ERROR.BOUNDS`` set and     4 ``core_clk``, or 19 if a
+                                                        ``REJECTS`` incremented                         test request is served
+                                                                                                        first
+A beat with ``prim_first`` high is accepted in ingest   ``ERROR.FRAME`` set                             3 ``core_clk``
+A node is accepted                                      ``NODES`` incremented                           2 ``core_clk``
+The batch's last node is accepted                       ``STATUS.BUSY`` clear, ``BATCHES``,             2 ``core_clk``
+                                                        ``BATCH_CYCLES`` and ``STALLS0`` to
+                                                        ``STALLS3`` updated
+The ``tck`` edge that ends Update-DR of a request       ``STATUS.TEST`` set                             4 ``core_clk``
+``STATUS.TEST`` is set while the builder is idle        ``STATUS.TEST`` clear                           15 ``core_clk``
+The last node is accepted with a request pending        ``STATUS.TEST`` clear                           17 ``core_clk``
+``core_rst_n`` falls at the pin                         an access to a core register gets ERROR         4 ``fab_clk``
+``core_rst_n`` rises at the pin                         an access to a core register is served          4 ``fab_clk``
+======================================================  ==============================================  ==========================
 
 4. Outcome of Meeting Requests
 ==============================
@@ -118,14 +145,15 @@ Case                                                           Outcome
 =============================================================  ==========================================================
 A header arrives while ``CTRL.ENABLE`` is clear                waits with ``prim_ready`` low
 A header arrives while a test request is pending               waits until the request has been served
-A test request arrives while a batch is in flight              served after the batch's last node is accepted
+A test request arrives while a batch is in flight              served after the batch's last node is accepted, and
+                                                               at once for a macro above 24
 A test request and a header arrive in the same cycle           the request is served first, the header waits
 A test read or write is given while one is pending             ignored, the status stays busy
 A write to ``ERROR`` with a bit set as an error occurs         the new error stays set
 Counters read in the cycle in which they change                either value, never a mix of bits
 ``CTRL.ENABLE`` cleared during a batch                         the batch completes, the next header waits
-A header with a bad count or bounds                            rejected: COUNT or BOUNDS set, ``REJECTS`` incremented,
-                                                               beats discarded until the next header
+A header with a bad count or bounds                            rejected: COUNT, BOUNDS or both set, ``REJECTS``
+                                                               incremented once, beats discarded until the next header
 A beat with ``prim_first`` high during ingest                  taken as a primitive, FRAME set
 A beat with ``prim_first`` low while a header is expected      discarded
 =============================================================  ==========================================================
@@ -135,4 +163,15 @@ A beat with ``prim_first`` low while a header is expected      discarded
 
 The instructions, registers and status codes are given in the Bittern-BVH
 Builder Specification, Section 7. A poll is a SET_DATA shift with a check
-code: it returns the status and the last word read.
+code: it returns the status and the last word read, as they stand in its
+Capture-DR state. The status follows the events below with the latencies
+given, counted in ``tck`` cycles as in Section 3.
+
+======================================================  ==================================================  =======
+Event                                                   Status                                              Latency
+======================================================  ==================================================  =======
+Update-DR of a read or write with the builder idle      okay                                                8
+``STATUS.TEST`` clears                                  okay                                                7
+``core_rst_n`` falls at the pin                         reset code                                          4
+``core_rst_n`` rises at the pin                         okay, or the reset code after a cancelled request   4
+======================================================  ==================================================  =======

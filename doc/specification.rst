@@ -63,18 +63,23 @@ Bits          Field      Meaning
 ============  =========  ===================================================
 
 A header is rejected when its count is 0 or above 2,048, or when a maximum is
-below its minimum on any axis. The rejection sets a bit of the ``ERROR``
-register and increments ``REJECTS``. Ingest then discards beats (accepting
-them with ``prim_ready`` high) until the next beat with ``prim_first`` high.
-Beats with ``prim_first`` low that arrive while a header is expected are
-discarded in the same way. A beat with ``prim_first`` high during ingest is
-taken as a primitive of the current batch and sets ``ERROR.FRAME``.
+below its minimum on any axis. The rejection sets ``ERROR.COUNT``,
+``ERROR.BOUNDS`` or both, and increments ``REJECTS`` once. Ingest then
+discards beats (accepting them with ``prim_ready`` high) until the next beat
+with ``prim_first`` high. Beats with ``prim_first`` low that arrive while a
+header is expected are discarded in the same way. While ``CTRL.ENABLE`` is
+clear or a test request is pending, the discard waits with ``prim_ready`` low
+as well. A beat with ``prim_first`` high during ingest is taken as a
+primitive of the current batch and sets ``ERROR.FRAME``.
 
 ``prim_ready`` is low while the core is in reset, while the scale factors are
 computed (Section 3.1), from the batch's last primitive until its last node
 has been accepted on the node link, while ``CTRL.ENABLE`` is clear and a
 header is expected, and while a test-port request is pending and a header is
-expected.
+expected. Because it is decided a cycle ahead, ``prim_ready`` is high only in
+every other cycle while a header is expected and while the batch's last
+primitive is outstanding, and it rises in the second cycle after the last
+node is accepted.
 
 2.2 Node link
 -------------
@@ -116,12 +121,13 @@ never sends ``node_last``, so the L2 port can drop it.
 2.3 Batch time
 --------------
 
-The batch time is counted in ``core_clk`` cycles from the cycle in which the
-header is accepted to the cycle in which the node with ``node_last`` is
-accepted, with ``node_ready`` held high and ``prim_valid`` never low within
-the batch. The specification's limit is 6,200 cycles for 2,048 primitives,
-less the scatter stall cycles of the slice that has the most (Section 4.4).
-The budget is shown below.
+The batch time is the number of ``core_clk`` edges between the cycle in which
+the header is accepted and the cycle in which the node with ``node_last`` is
+accepted, so a last node accepted in the cycle after its header counts 1. For
+2,048 primitives, with ``node_ready`` held high and ``prim_valid`` never low
+within the batch, the batch time less the scatter stall cycles of the slice
+that has the most (Section 4.4) is at most 6,200 cycles, the specification's
+limit. The budget is shown below.
 
 ==============================  =======  ===========================================
 Phase                           Cycles   Basis
@@ -351,14 +357,14 @@ Test port               TAP and memory-access controller on ``tck``
 -------------------
 
 After a header is accepted the top computes the three scale factors, loads the
-slices (``cfg_load``) and then accepts the primitives at one per cycle. Each
-primitive beat is written whole to the bounds store at its index: bank
-``index[10:8]``, row ``index[7:0]``. Primitives are dealt in chunks of 64,
-round robin, so index i goes to slice ``i[7:6]``, and each slice holds at
-most 512. The deal bus carries ``in_bounds`` and ``in_index`` to all four slices
-with one ``in_valid`` each. After the last primitive and the key pipeline's
-drain the top gives ``cfg_sort`` to all four slices in one cycle, so they
-start their passes together.
+slices (``cfg_load``) and then accepts primitives offered back to back at one
+per cycle (Section 2.1). Each primitive beat is written whole to the bounds
+store at its index: bank ``index[10:8]``, row ``index[7:0]``. Primitives are
+dealt in chunks of 64, round robin, so index i goes to slice ``i[7:6]``, and
+each slice holds at most 512. The deal bus carries ``in_bounds`` and
+``in_index`` to all four slices with one ``in_valid`` each. After the last
+primitive and the key pipeline's drain the top gives ``cfg_sort`` to all four
+slices in one cycle, so they start their passes together.
 
 5.3 Merge
 ---------
@@ -435,7 +441,9 @@ memory programming by waveform (sections 5 to 7), with the register widths of
 this design. The TAP is the IEEE 1149.1 state machine on ``tck``, with TMS
 and TDI sampled on the rising edge and TDO changed on the falling edge. The
 instruction register is four bits, captures 0101, resets to BYPASS and decodes
-the instructions below. Any other code acts as BYPASS.
+the instructions below. Any other code acts as BYPASS. Test-Logic-Reset,
+when reached through ``tp_tms``, loads BYPASS and keeps the address register,
+the last word read and a pending request.
 
 ==========  ======  ============  ===============================================
 Name        Code    DR length     Function
@@ -456,7 +464,12 @@ Update-DR, code 10 requests a write of the data to the addressed lane, code
 loads the status in bits [1:0] and the last word read in bits [33:2]. The
 status is busy (01) while a request is pending, okay (10) when none is, and
 the reset code (11) as given in Section 8.3. A read or write request given
-while one is pending is ignored.
+while one is pending is ignored. While the status is busy, bits [33:2] hold
+the previous word or the new one. Only okay marks the new one.
+
+Update-DR acts on the code that the register holds, so every SET_DATA scan
+shifts all 34 bits. A shorter scan can start a read, or after a capture of
+okay (10), a write of the last word read.
 
 The 25 macros are numbered as follows.
 
@@ -474,7 +487,8 @@ write does nothing and a read returns zero). A lane write into a wider word is
 a read-modify-write. The request's address, data and code are captured into
 the core domain when it crosses. A request waits while a batch is in flight
 and is served once the builder is idle, and a pending request holds off the
-next header. SRAM contents survive a core reset.
+next header. A request to a macro above 24 is answered at once, also while a
+batch is in flight. SRAM contents survive a core reset.
 
 8. Clocks, Resets and Modes
 ===========================
@@ -530,7 +544,8 @@ slices through a tree of registered copies, so they enter and leave reset two
 cycles after the pin. ``prim_ready`` and ``node_valid`` are held low from the
 first cycle after the pin register, so neither link can transfer while the
 logic behind it is in reset. The data registers of the TCK domain include the
-last word read, which a TCK reset clears.
+last word read, which a TCK reset clears. The TAP follows ``tp_tms`` from the
+first rising edge of ``tck`` at which ``tck_rst_n`` is high.
 
 A handshake is cleared on both sides when either side is in reset, so a reset
 of one side neither replays nor loses a transfer silently.
@@ -545,7 +560,8 @@ of one side neither replays nor loses a transfer silently.
   written the word just before the reset. Polls then return the reset code
   until the next read or write request is given, so a short reset between two
   polls is never reported as okay. A read or write given while the core is in
-  reset is refused in the same way.
+  reset is refused in the same way. A core reset that finds no request
+  pending leaves polls at okay once it has ended.
 * A fabric reset drops an access in flight. The core completes or drops it
   without effect on later accesses.
 * A TCK reset cancels a pending request. The core completes or drops it, and
