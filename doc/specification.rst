@@ -563,7 +563,9 @@ of one side neither replays nor loses a transfer silently.
   reset is refused in the same way. A core reset that finds no request
   pending leaves polls at okay once it has ended.
 * A fabric reset drops an access in flight. The core completes or drops it
-  without effect on later accesses.
+  without effect on later accesses. The reset leaves the access's address,
+  write flag and data unchanged, so the core never takes them while they
+  change.
 * A TCK reset cancels a pending request. The core completes or drops it, and
   the next request after the reset is served normally.
 
