@@ -895,7 +895,9 @@ SRAM     Orientation  Origin (um)
 3        R0           (91.800, 66.420)
 =======  ===========  ==================
 
-All 426 signal pins are on the south edge, on M5. No region is fenced. The
+All 426 signal pins are on the south edge, on M5, at the places frozen on
+release 1.0's outline of 109.62 um, from x = 3.1 to 103.1 um, which the
+108.81 um die still holds. No region is fenced. The
 pins on the south edge and the SRAMs on the north edge set the direction of
 the data flow, from the key pipeline near the pins to the scatter and offset
 logic under the SRAMs. Signals route on M2 to M5, and placement aims at a
