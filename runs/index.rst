@@ -64,6 +64,7 @@ r49  both         ba10e5b     gate workload   -       -         -      -        
 r50  sort_slice   09e9cfa     sign-off        +46.9   0         +11.4  -         0      3,211  new outline: SIGNOFF PASS, 2.436 mW, skew 47.2 ps
 r51  both         51bacdb     CI              -       -         -      -         -      -      clean-checkout CI passes in 21.1 minutes
 r52  bvh_builder  1305779     RTL benches     -       -         -      -         -      -      fields held through a fabric reset; race bench
+r53  both         e2f9078     CI              -       -         -      -         -      -      clean-checkout CI passes in 22.8 minutes
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
 
 The top's WNS and hold of r10 are the flow's estimates after the clock tree,
