@@ -65,6 +65,8 @@ r50  sort_slice   09e9cfa     sign-off        +46.9   0         +11.4  -        
 r51  both         51bacdb     CI              -       -         -      -         -      -      clean-checkout CI passes in 21.1 minutes
 r52  bvh_builder  1305779     RTL benches     -       -         -      -         -      -      fields held through a fabric reset; race bench
 r53  both         e2f9078     CI              -       -         -      -         -      -      clean-checkout CI passes in 22.8 minutes
+r54  sort_slice   8e9a424     sign-off        +46.9   0         +11.4  -         0      3,211  empty-folder build: SIGNOFF PASS, as r50
+r54  bvh_builder  e2f9078     ECO, swap       +15.2   0         -3.9   0         0      8,684  1.1 top routed clean; hold -3.9 ps, run not made
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
 
 The top's WNS and hold of r10 are the flow's estimates after the clock tree,
