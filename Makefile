@@ -285,6 +285,7 @@ top-slice-stamp:
 # at TT on the same load (r46).
 BVH_BUILDER_ECO1 = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/eco1
 BVH_BUILDER_ECO2 = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/eco2
+BVH_BUILDER_ECO3 = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/eco3
 BVH_BUILDER_ECO  = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/eco
 ECO_THREADS    ?= $(BVH_BUILDER_THREADS)
 
@@ -322,6 +323,25 @@ $(BVH_BUILDER_ECO2)/6_final.gds: $(BVH_BUILDER_ECO1)/6_final.gds
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_fill.tcl RUN_LOG_NAME_STEM=eco_fill
 	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco2 do-6_report do-gds
 
+# The third round repairs hold on the paths from the slices' outputs to 3 ps
+# with the slices' arcs timed early at 0.85 (eco_boundary_hold.sdc), since
+# the slices' views read those paths up to 18 ps better than flat timing
+# (r55: -0.8 ps flat at FF on two paths that carry no top cell). The round
+# writes that derate into its SDC, so the swap stages after it time the
+# boundary alike; sign-off and flat timing read the plain constraints.
+$(BVH_BUILDER_ECO3)/6_final.gds: $(BVH_BUILDER_ECO2)/6_final.gds flow/bvh_builder/eco_boundary_hold.sdc
+	mkdir -p $(BVH_BUILDER_ECO3)
+	cd $(BVH_BUILDER_ECO2) && cp $(ECO_FILES) $(BVH_BUILDER_ECO3)/
+	ECO_SLEW_MARGIN=5 ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=10 ECO_SETUP_REPAIR=1 ECO_PADDING=1 ECO_REROUTE_ALL=1 \
+	    ECO_KEEP_CLOCK_WIRES=1 ECO_DONT_USE=1 ECO_ESTIMATE=1 \
+	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco3 \
+	    CONSTRAINTS_SDC=$(CURDIR)/flow/bvh_builder/eco_boundary_hold.sdc run \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco3 \
+	    CONSTRAINTS_SDC=$(CURDIR)/flow/bvh_builder/eco_boundary_hold.sdc run \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_fill.tcl RUN_LOG_NAME_STEM=eco_fill
+	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco3 do-6_report do-gds
+
 # The second round's database read setup -2.2 ps on one SRAM read into the
 # test port and slew 324.8 ps on one pin at sign-off (r22): its repair had
 # sized that path to +12.7 ps and the wires routed again took it back. The
@@ -335,9 +355,9 @@ $(BVH_BUILDER_ECO2)/6_final.gds: $(BVH_BUILDER_ECO1)/6_final.gds
 # without moving a cell or a wire: release 1.1's second round left one SRAM
 # write-data pin 3.9 ps short at FF, which the session and sign-off read
 # alike (r55).
-$(BVH_BUILDER_ECO)/6_final.gds: $(BVH_BUILDER_ECO2)/6_final.gds flow/common/eco_swap.tcl flow/common/eco_hold_swap.tcl
+$(BVH_BUILDER_ECO)/6_final.gds: $(BVH_BUILDER_ECO3)/6_final.gds flow/common/eco_swap.tcl flow/common/eco_hold_swap.tcl
 	mkdir -p $(BVH_BUILDER_ECO)
-	cd $(BVH_BUILDER_ECO2) && cp $(ECO_FILES) $(BVH_BUILDER_ECO)/
+	cd $(BVH_BUILDER_ECO3) && cp $(ECO_FILES) $(BVH_BUILDER_ECO)/
 	ECO_SWAP_SETUP_MARGIN=8 ECO_SWAP_HOLD_MARGIN=8 \
 	ECO_SWAP_PORT_SKEW_SHARE=0.05 ECO_SWAP_PORT_SKEW_MARGIN=3 ECO_SWAP_PORT_HOLD_MARGIN=3 \
 	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco run \
@@ -395,6 +415,7 @@ FINAL_NETLISTS = $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/6_final.v $(SLICE
                  $(BVH_BUILDER_RESULTS)/1_2_yosys.v $(BVH_BUILDER_RESULTS)/6_final.v $(BVH_BUILDER_RESULTS)/6_final.odb \
                  $(BVH_BUILDER_ECO1)/6_final.v $(BVH_BUILDER_ECO1)/6_final.odb \
                  $(BVH_BUILDER_ECO2)/6_final.v $(BVH_BUILDER_ECO2)/6_final.odb \
+                 $(BVH_BUILDER_ECO3)/6_final.v $(BVH_BUILDER_ECO3)/6_final.odb \
                  $(BVH_BUILDER_ECO)/6_final.v $(BVH_BUILDER_ECO)/6_final.odb
 
 OWN_SIGNOFF_CHECKS = slvt-final check-slice-routed check-top-routed \
