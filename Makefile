@@ -326,9 +326,10 @@ $(BVH_BUILDER_ECO2)/6_final.gds: $(BVH_BUILDER_ECO1)/6_final.gds
 # The third round repairs hold on the paths from the slices' outputs to 3 ps
 # with the slices' arcs timed early at 0.85 (eco_boundary_hold.sdc), since
 # the slices' views read those paths up to 18 ps better than flat timing
-# (r55: -0.8 ps flat at FF on two paths that carry no top cell). The round
-# writes that derate into its SDC, so the swap stages after it time the
-# boundary alike; sign-off and flat timing read the plain constraints.
+# (r55: -0.8 ps flat at FF on two paths that carry no top cell). The
+# written SDC does not keep an instance's derate, so the swap stages after
+# it read the same file and time the boundary alike; sign-off and flat
+# timing read the plain constraints.
 $(BVH_BUILDER_ECO3)/6_final.gds: $(BVH_BUILDER_ECO2)/6_final.gds flow/bvh_builder/eco_boundary_hold.sdc
 	mkdir -p $(BVH_BUILDER_ECO3)
 	cd $(BVH_BUILDER_ECO2) && cp $(ECO_FILES) $(BVH_BUILDER_ECO3)/
@@ -350,20 +351,23 @@ $(BVH_BUILDER_ECO3)/6_final.gds: $(BVH_BUILDER_ECO2)/6_final.gds flow/bvh_builde
 # short of the port-skew limit (5% of the period from the mean arrival at
 # SS) have their clock buffer swapped for its regular-threshold twin: r27's
 # whole run read 60.4 ps against 58.8 ps on 10 of 396 port registers.
-# Hold misses that the second round leaves are mended last by swapping the
+# Hold misses that the rounds leave are mended last by swapping the
 # low-threshold cells of their paths for regular-threshold twins, again
 # without moving a cell or a wire: release 1.1's second round left one SRAM
 # write-data pin 3.9 ps short at FF, which the session and sign-off read
-# alike (r55).
-$(BVH_BUILDER_ECO)/6_final.gds: $(BVH_BUILDER_ECO3)/6_final.gds flow/common/eco_swap.tcl flow/common/eco_hold_swap.tcl
+# alike, and the swap of its launching register alone mended it (r55).
+$(BVH_BUILDER_ECO)/6_final.gds: $(BVH_BUILDER_ECO3)/6_final.gds flow/common/eco_swap.tcl flow/common/eco_hold_swap.tcl \
+                                 flow/bvh_builder/eco_boundary_hold.sdc
 	mkdir -p $(BVH_BUILDER_ECO)
 	cd $(BVH_BUILDER_ECO3) && cp $(ECO_FILES) $(BVH_BUILDER_ECO)/
 	ECO_SWAP_SETUP_MARGIN=8 ECO_SWAP_HOLD_MARGIN=8 \
 	ECO_SWAP_PORT_SKEW_SHARE=0.05 ECO_SWAP_PORT_SKEW_MARGIN=3 ECO_SWAP_PORT_HOLD_MARGIN=3 \
-	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco run \
+	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco \
+	    CONSTRAINTS_SDC=$(CURDIR)/flow/bvh_builder/eco_boundary_hold.sdc run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap
 	ECO_HOLD_SWAP_MARGIN=3 ECO_HOLD_SWAP_SETUP_MARGIN=8 \
-	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco run \
+	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco \
+	    CONSTRAINTS_SDC=$(CURDIR)/flow/bvh_builder/eco_boundary_hold.sdc run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_swap.tcl RUN_LOG_NAME_STEM=eco_hold_swap
 	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -9,6 +9,6 @@
 # with no top cell on it. At 0.85 the same path reads -0.6 ps and slice 0's
 # sts_stalls[13] path -3.3 ps (flat -0.6 ps), so a hold repair against these
 # arcs covers what flat timing reads. Sign-off keeps the plain constraints;
-# this file serves only the flow.
+# this file serves only the flow: the third round and the swap stages.
 source [file join [file dirname [info script]] .. .. constraints bvh_builder_func.sdc]
 set_timing_derate -early 0.85 -cell_delay [get_cells g_slice*]
