@@ -67,6 +67,7 @@ r52  bvh_builder  1305779     RTL benches     -       -         -      -        
 r53  both         e2f9078     CI              -       -         -      -         -      -      clean-checkout CI passes in 22.8 minutes
 r54  sort_slice   8e9a424     sign-off        +46.9   0         +11.4  -         0      3,211  empty-folder build: SIGNOFF PASS, as r50
 r54  bvh_builder  e2f9078     ECO, swap       +15.2   0         -3.9   0         0      8,684  1.1 top routed clean; hold -3.9 ps, run not made
+r55  bvh_builder  9f42468     hold swap, run  +15.2   0         +2.1   -         0      8,684  SIGNOFF OPEN on the power goal; flat hold -0.8
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
 
 The top's WNS and hold of r10 are the flow's estimates after the clock tree,

@@ -10,41 +10,45 @@ at 850 MHz (1.176 ns at SS, 0.63 V, 100 C).
 
 ![Routed top](runs/bvh_builder_routed.png)
 
-Release 1.1's top as routed in r54 after its ECO rounds: the four slices
-(green) along the north and east edges, the SRAMs (blue), the keep-out
-(red), the top's cells (dark blue) and the clock trunk on M6 and M7
-(magenta) from the south clock pin to the slices' pins and the register
-taps (yellow).
+Release 1.1's top as routed in r54 (the picture predates the third ECO
+round of r56, which added 18 hold buffers): the four slices (green) along
+the north and east edges, the SRAMs (blue), the keep-out (red), the top's
+cells (dark blue) and the clock trunk on M6 and M7 (magenta) from the south
+clock pin to the slices' pins and the register taps (yellow).
 
 ## Releases
 
 | Release | Commit | State |
 |---|---|---|
 | 1.0 | cfb9d95 (tag `release-1.0`) | signed off at both levels (r32) |
-| 1.1 | in progress on `main` | slice signed off; top not signed off |
+| 1.1 | in progress on `main` | slice signed off (r54); top SIGNOFF OPEN on one goal (r56) |
 
 **Release 1.0** is signed off. In a checkout of cfb9d95 whose build folder
 started empty, `make signoff NUM_CORES=8 BVH_BUILDER_THREADS=12` gave
 SIGNOFF PASS at both levels with every own check passing, the release runs
-passed, and `make handoff` built every view (r29, r32).
+passed, and `make handoff` built every view (r29, r32). It does not carry
+the fabric reset mend below.
 
 **Release 1.1** lowers clock power and insertion delay with clock gates
 that replace load enables and with designed clock trees (specification,
 Sections 11.7, 11.8 and 11.10), every port cycle for cycle as in release
-1.0. It also carries the fabric reset mend: the register file holds a
+1.0. Release 1.1 carries the fabric reset mend: the register file holds a
 register access's fields through a fabric reset, which `make reset-race`
-checks with a timed bench (r52).
+checks with a timed bench (r52). Its layout is a new run, not an ECO of
+release 1.0's.
 
 - RTL checks: both locked benches, coverage and mutant bars, the lockstep
   runs against release 1.0 and the reset checks pass (r52, r53, r54).
 - Slice: built from an empty build folder, its whole run gives SIGNOFF
   PASS (r54, same figures as r50 at 09e9cfa): 2.436 mW of clock network
   and registers, 208.8 ps mean insertion, 53.41% routed.
-- Top: routed clean on the new slices in release 1.0's outline (r54,
-  e2f9078, 53.74%), but after its ECO rounds hold misses by 3.9 ps at the
-  flow's fast corner, and its whole run has not been made.
-- Gate level: the four-state miss of r49 is traced to one SRAM word whose
-  last write the zero-delay model can lose; unconfirmed on r54.
+- Top, with the mend (r56, commit 61ff95c on r54's build, 53.75% routed):
+  the whole run passes every check, setup +15.8 ps at SS and hold at FF
+  above 0, but it is SIGNOFF OPEN, so not signed off: its clock network
+  and registers take 12.449 mW at TT against the release's goal of 4.92
+  mW (r55). Scan shift, scan paths, cones and the gate-level workload from
+  zero, random and four-state starts pass; flat timing misses by 0.2 ps of
+  hold and 0.08 ps of slew at SS.
 
 ## Targets
 
@@ -66,24 +70,24 @@ Release 1.1's targets and its best figures so far are in the last rows.
 | Static IR drop | slice 1%; top 2% | 0.33%; VDD 1.16%, VSS 1.25% |
 | DRC, LVS, routing | clean | clean at both levels |
 | Mutants, all and control | 85%, 70% | slice 93.3%, 100%; top 100%, 95% |
-Release 1.1 adds the targets below, at SS unless named, read on r54.
+Release 1.1 adds the targets below, at SS unless named, read on r54 and r55.
 
 | Target | Limit | Release 1.0 | Release 1.1 (r54) |
 |---|---|---|---|
 | Mean insertion at the registers | slice 230 ps; top 560 ps or the derived figure | 291.3 ps; 630.6 ps | slice 208.8 ps; top 458.3 ps |
 | Skew at the registers | slice 40 ps; top 100 ps | 56.2 ps; 197.1 ps | slice 47.2 ps, lead aside; top 77.9 ps |
-| Clock network and registers, TT workload | slice 2.6 mW; top 4.92 mW | 3.466 mW; 6.554 mW (r34) | slice 2.436 mW; top 11.990 mW (r47 trial) |
+| Clock network and registers, TT workload | slice 2.6 mW; top 4.92 mW | 3.466 mW; 6.554 mW (r34) | slice 2.436 mW; top 12.449 mW (r55) |
 
 ## Open items
 
 Every open item is a row of `signoff/pending`, with its figure and cause.
-For release 1.1 the main ones are the top's hold miss and its whole run,
-the slice's skew (47.2 ps against 40 after four attempts), the top's clock
-power (11.990 mW against 4.92, since registers that take SRAM read data
-stay on the ungated clock as the release requires), the top's insertion
-against its derived figure (458.3 ps against 442.2) and one command's
-closing build. Release 1.0's own rows are kept there. `runs/signoff.csv`
-holds r54's slice figures and release 1.0's top figures.
+For release 1.1 the main ones are the top's clock power (12.449 mW against
+4.92, since registers that take SRAM read data stay on the ungated clock
+as the release requires), the top's flat timing at SS, the slice's skew
+(47.2 ps against 40 after four attempts), the top's insertion against its
+derived figure (458.1 ps against 442.2) and one command's closing build.
+Release 1.0's own rows are kept there. `runs/signoff.csv` holds r54's
+slice figures and r56's top figures.
 
 ## Tools and commands
 
