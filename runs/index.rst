@@ -68,6 +68,8 @@ r53  both         e2f9078     CI              -       -         -      -        
 r54  sort_slice   8e9a424     sign-off        +46.9   0         +11.4  -         0      3,211  empty-folder build: SIGNOFF PASS, as r50
 r54  bvh_builder  e2f9078     ECO, swap       +15.2   0         -3.9   0         0      8,684  1.1 top routed clean; hold -3.9 ps, run not made
 r55  bvh_builder  9f42468     hold swap, run  +15.2   0         +2.1   -         0      8,684  SIGNOFF OPEN on the power goal; flat hold -0.8
+r56  bvh_builder  61ff95c     ECO 3, run      +15.8   0         +2.8   -         0      8,686  OPEN on the power goal only; flat SS -0.2 ps
+r57  both         6cb0051     CI              -       -         -      -         -      -      clean-checkout CI passes in 25.9 minutes
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
 
 The top's WNS and hold of r10 are the flow's estimates after the clock tree,

@@ -38,6 +38,24 @@ The first attempt at the swap stage read the plain constraints, since the
 round's written SDC had dropped the derate on the slice instances; it was
 stopped and run again with the round's SDC (61ff95c).
 
+Whole run
+---------
+
+``make top-signoff NUM_CORES=8 BVH_BUILDER_THREADS=12`` (``signoff run
+signoff/bvh_builder.toml -j 8 --record``) took 1 hour 41 minutes beside the
+own checks below and r57's CI::
+
+    SIGNOFF OPEN bvh_builder (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+    fail clock_register_power_mw: 12.448 (at most 4.92)
+
+As in r55, every check passed but the goal of release 1.1 on the top's
+clock network and registers: 6.304 mW of clock network and 6.143 mW of
+registers at TT. Setup +15.8 ps at SS, hold +2.8 ps at FF, DRC, LVS and
+routing clean, gate-level simulation 24 of 24, mutants 100% and 90%
+(control; the two listed survivors), clock slew 40.0 ps at TT, port skew
+48.2 ps, IR drop 1.28%, power 136.69 mW. ``runs/signoff.csv`` holds this
+run's figures.
+
 Own checks on this database
 ---------------------------
 
@@ -66,3 +84,6 @@ over the flat netlists' registers. The slew miss is 320.08 ps against 320
 at ``place14879/A``, a buffer on slice 3's ``run_key`` output. Sign-off
 times the slices by their views and passes both. Both stay open (row
 ``top_flat_timing``).
+
+``make top-routed-image`` wrote ``runs/bvh_builder_routed.png`` from this
+database; it replaces r54's picture.

@@ -10,11 +10,11 @@ at 850 MHz (1.176 ns at SS, 0.63 V, 100 C).
 
 ![Routed top](runs/bvh_builder_routed.png)
 
-Release 1.1's top as routed in r54 (the picture predates the third ECO
-round of r56, which added 18 hold buffers): the four slices (green) along
-the north and east edges, the SRAMs (blue), the keep-out (red), the top's
-cells (dark blue) and the clock trunk on M6 and M7 (magenta) from the south
-clock pin to the slices' pins and the register taps (yellow).
+Release 1.1's top as routed in r56 after its three ECO rounds: the four
+slices (green) along the north and east edges, the SRAMs (blue), the
+keep-out (red), the top's cells (dark blue) and the clock trunk on M6 and
+M7 (magenta) from the south clock pin to the slices' pins and the register
+taps (yellow).
 
 ## Releases
 
@@ -43,10 +43,9 @@ release 1.0's.
   PASS (r54, same figures as r50 at 09e9cfa): 2.436 mW of clock network
   and registers, 208.8 ps mean insertion, 53.41% routed.
 - Top, with the mend (r56, commit 61ff95c on r54's build, 53.75% routed):
-  the whole run passes every check, setup +15.8 ps at SS and hold at FF
-  above 0, but it is SIGNOFF OPEN, so not signed off: its clock network
-  and registers take 12.449 mW at TT against the release's goal of 4.92
-  mW (r55). Scan shift, scan paths, cones and the gate-level workload from
+  the whole run passes every check, setup +15.8 ps at SS and hold +2.8 ps
+  at FF, but it is SIGNOFF OPEN, so not signed off: its clock network and
+  registers take 12.448 mW at TT against the release's goal of 4.92 mW. Scan shift, scan paths, cones and the gate-level workload from
   zero, random and four-state starts pass; flat timing misses by 0.2 ps of
   hold and 0.08 ps of slew at SS.
 
@@ -70,18 +69,19 @@ Release 1.1's targets and its best figures so far are in the last rows.
 | Static IR drop | slice 1%; top 2% | 0.33%; VDD 1.16%, VSS 1.25% |
 | DRC, LVS, routing | clean | clean at both levels |
 | Mutants, all and control | 85%, 70% | slice 93.3%, 100%; top 100%, 95% |
-Release 1.1 adds the targets below, at SS unless named, read on r54 and r55.
+Release 1.1 adds the targets below, at SS unless named: the slice's read
+on r54, the top's on r56.
 
 | Target | Limit | Release 1.0 | Release 1.1 (r54) |
 |---|---|---|---|
-| Mean insertion at the registers | slice 230 ps; top 560 ps or the derived figure | 291.3 ps; 630.6 ps | slice 208.8 ps; top 458.3 ps |
-| Skew at the registers | slice 40 ps; top 100 ps | 56.2 ps; 197.1 ps | slice 47.2 ps, lead aside; top 77.9 ps |
-| Clock network and registers, TT workload | slice 2.6 mW; top 4.92 mW | 3.466 mW; 6.554 mW (r34) | slice 2.436 mW; top 12.449 mW (r55) |
+| Mean insertion at the registers | slice 230 ps; top 560 ps or the derived figure | 291.3 ps; 630.6 ps | slice 208.8 ps; top 458.1 ps |
+| Skew at the registers | slice 40 ps; top 100 ps | 56.2 ps; 197.1 ps | slice 47.2 ps, lead aside; top 77.8 ps |
+| Clock network and registers, TT workload | slice 2.6 mW; top 4.92 mW | 3.466 mW; 6.554 mW (r34) | slice 2.436 mW; top 12.448 mW (r56) |
 
 ## Open items
 
 Every open item is a row of `signoff/pending`, with its figure and cause.
-For release 1.1 the main ones are the top's clock power (12.449 mW against
+For release 1.1 the main ones are the top's clock power (12.448 mW against
 4.92, since registers that take SRAM read data stay on the ungated clock
 as the release requires), the top's flat timing at SS, the slice's skew
 (47.2 ps against 40 after four attempts), the top's insertion against its
@@ -101,4 +101,4 @@ The test command is `make ci`, which `.ci/run` calls. The closing build is
 targets and what each check covers are in `doc/build.rst`, the design in
 `doc/specification.rst` and `doc/interface.rst`, and the runs in
 `runs/index.rst`.
-A clean-checkout run of `.ci/run` passed in 22.8 minutes (r53, commit e2f9078).
+A clean-checkout run of `.ci/run` passed in 25.9 minutes (r57, commit 6cb0051).
