@@ -329,12 +329,21 @@ $(BVH_BUILDER_ECO2)/6_final.gds: $(BVH_BUILDER_ECO1)/6_final.gds
 # (r55: -0.8 ps flat at FF on two paths that carry no top cell). The
 # written SDC does not keep an instance's derate, so the swap stages after
 # it read the same file and time the boundary alike; sign-off and flat
-# timing read the plain constraints.
-$(BVH_BUILDER_ECO3)/6_final.gds: $(BVH_BUILDER_ECO2)/6_final.gds flow/bvh_builder/eco_boundary_hold.sdc
+# timing read the plain constraints. The same file takes the core input
+# ports' hold 18 ps early, as flat timing reads it. Before the round, a
+# slice output whose net reads over 230 ps through the views gets a buffer
+# beside its pin, since flat timing reads up to 1.31 times that slew (r58;
+# r56 read 320.08 ps flat against the 320 ps limit). Those nets are new to
+# the database's guides, so the round routes every net globally again.
+$(BVH_BUILDER_ECO3)/6_final.gds: $(BVH_BUILDER_ECO2)/6_final.gds flow/bvh_builder/eco_boundary_hold.sdc \
+                                  flow/bvh_builder/eco_block_outputs.tcl
 	mkdir -p $(BVH_BUILDER_ECO3)
 	cd $(BVH_BUILDER_ECO2) && cp $(ECO_FILES) $(BVH_BUILDER_ECO3)/
+	ECO_BLOCK_OUTPUT_SLEW=230 $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco3 \
+	    CONSTRAINTS_SDC=$(CURDIR)/flow/bvh_builder/eco_boundary_hold.sdc run \
+	    RUN_SCRIPT=$(CURDIR)/flow/bvh_builder/eco_block_outputs.tcl RUN_LOG_NAME_STEM=eco_block_outputs
 	ECO_SLEW_MARGIN=5 ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=10 ECO_SETUP_REPAIR=1 ECO_PADDING=1 ECO_REROUTE_ALL=1 \
-	    ECO_KEEP_CLOCK_WIRES=1 ECO_DONT_USE=1 ECO_ESTIMATE=1 \
+	    ECO_KEEP_CLOCK_WIRES=1 ECO_DONT_USE=1 ECO_ESTIMATE=1 ECO_FULL_GLOBAL_ROUTE=1 \
 	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco3 \
 	    CONSTRAINTS_SDC=$(CURDIR)/flow/bvh_builder/eco_boundary_hold.sdc run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco

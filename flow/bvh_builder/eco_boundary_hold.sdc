@@ -12,3 +12,13 @@
 # this file serves only the flow: the third round and the swap stages.
 source [file join [file dirname [info script]] .. .. constraints bvh_builder_func.sdc]
 set_timing_derate -early 0.85 -cell_delay [get_cells g_slice*]
+
+# Core input ports
+# Flat timing measures the input budgets of core_clk from a mean over the
+# slices' registers too, 8.2 ps earlier at SS than the top's own, and picks
+# its reference register at one corner. With both corners loaded, as here,
+# the reference register comes later still. On r58's routed database this
+# session read the hold of the core input paths 18.2 ps above flat timing
+# at SS and 11.6 ps at FF, so their input delay is taken 18 ps early.
+set_input_delay {*}$core -min -18 [get_ports {prim_valid prim_first prim_data* core_rst_n node_ready scan_en}]
+set_input_delay {*}$core -min -18 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
