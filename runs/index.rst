@@ -70,6 +70,8 @@ r54  bvh_builder  e2f9078     ECO, swap       +15.2   0         -3.9   0        
 r55  bvh_builder  9f42468     hold swap, run  +15.2   0         +2.1   -         0      8,684  SIGNOFF OPEN on the power goal; flat hold -0.8
 r56  bvh_builder  61ff95c     ECO 3, run      +15.8   0         +2.8   -         0      8,686  OPEN on the power goal only; flat SS -0.2 ps
 r57  both         6cb0051     CI              -       -         -      -         -      -      clean-checkout CI passes in 25.9 minutes
+r58  both         5565a52     ECO round 2     +4.3    0         -      -         0      -      new machine, empty folder: as r54; flat/view probe
+r59  bvh_builder  34f695d     ECO 3, run      +12.0   0         +5.5   -         0      8,688  OPEN on the power goal only; flat timing passes
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
 
 The top's WNS and hold of r10 are the flow's estimates after the clock tree,

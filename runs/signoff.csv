@@ -2,21 +2,21 @@ name,figure,value
 bvh_builder,bench_batch_cycles,6249
 bvh_builder,bench_emitter_pattern_cycles,6035
 bvh_builder,bench_scatter_stall_cycles,632
-bvh_builder,cell_area_um2,8334.66
-bvh_builder,clock_register_power_mw,12.4478
+bvh_builder,cell_area_um2,8337.18
+bvh_builder,clock_register_power_mw,12.4491
 bvh_builder,conflict_free_batch_cycles,5617
 bvh_builder,core_area_um2,128079
 bvh_builder,die_area_um2,131203
 bvh_builder,excepted_endpoints,700
 bvh_builder,exceptions,18
-bvh_builder,hold_slack_ns,0.0028
+bvh_builder,hold_slack_ns,0.005498
 bvh_builder,max_delays_ns,6.176
 bvh_builder,period_ns,1.176
-bvh_builder,power_mw,136.69
-bvh_builder,setup_slack_ns,0.015764
+bvh_builder,power_mw,136.701
+bvh_builder,setup_slack_ns,0.012048
 bvh_builder,synth_cells,47144
 bvh_builder,timed_endpoints,48684
-bvh_builder,wire_length_um,754276
+bvh_builder,wire_length_um,754235
 sort_slice,cell_area_um2,3210.97
 sort_slice,clock_register_power_mw,2.43557
 sort_slice,core_area_um2,11374.2

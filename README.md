@@ -10,7 +10,7 @@ at 850 MHz (1.176 ns at SS, 0.63 V, 100 C).
 
 ![Routed top](runs/bvh_builder_routed.png)
 
-Release 1.1's top as routed in r56 after its three ECO rounds: the four
+Release 1.1's top as routed in r59 after its three ECO rounds: the four
 slices (green) along the north and east edges, the SRAMs (blue), the
 keep-out (red), the top's cells (dark blue) and the clock trunk on M6 and
 M7 (magenta) from the south clock pin to the slices' pins and the register
@@ -21,7 +21,7 @@ taps (yellow).
 | Release | Commit | State |
 |---|---|---|
 | 1.0 | cfb9d95 (tag `release-1.0`) | signed off at both levels (r32) |
-| 1.1 | in progress on `main` | slice signed off (r54); top SIGNOFF OPEN on one goal (r56) |
+| 1.1 | in progress on `main` | slice signed off (r58); top SIGNOFF OPEN on one goal (r59) |
 
 **Release 1.0** is signed off. In a checkout of cfb9d95 whose build folder
 started empty, `make signoff NUM_CORES=8 BVH_BUILDER_THREADS=12` gave
@@ -40,14 +40,14 @@ release 1.0's.
 - RTL checks: both locked benches, coverage and mutant bars, the lockstep
   runs against release 1.0 and the reset checks pass (r52, r53, r54).
 - Slice: built from an empty build folder, its whole run gives SIGNOFF
-  PASS (r54, same figures as r50 at 09e9cfa): 2.436 mW of clock network
-  and registers, 208.8 ps mean insertion, 53.41% routed.
-- Top, with the mend (r56, commit 61ff95c on r54's build, 53.75% routed):
-  the whole run passes every check, setup +15.8 ps at SS and hold +2.8 ps
+  PASS (r58, same figures as r50 at 09e9cfa and r54): 2.436 mW of clock
+  network and registers, 208.8 ps mean insertion, 53.41% routed.
+- Top, with the mend (r59, commit 34f695d on r58's build, 53.75% routed):
+  the whole run passes every check, setup +12.0 ps at SS and hold +5.5 ps
   at FF, but it is SIGNOFF OPEN, so not signed off: its clock network and
-  registers take 12.448 mW at TT against the release's goal of 4.92 mW. Scan shift, scan paths, cones and the gate-level workload from
-  zero, random and four-state starts pass; flat timing misses by 0.2 ps of
-  hold and 0.08 ps of slew at SS.
+  registers take 12.449 mW at TT against the release's goal of 4.92 mW.
+  Flat timing of both netlists, scan shift, scan paths, cones and the
+  gate-level workload from zero, random and four-state starts pass.
 
 ## Targets
 
@@ -70,24 +70,24 @@ Release 1.1's targets and its best figures so far are in the last rows.
 | DRC, LVS, routing | clean | clean at both levels |
 | Mutants, all and control | 85%, 70% | slice 93.3%, 100%; top 100%, 95% |
 Release 1.1 adds the targets below, at SS unless named: the slice's read
-on r54, the top's on r56.
+on r58, the top's on r59.
 
-| Target | Limit | Release 1.0 | Release 1.1 (r54) |
+| Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Mean insertion at the registers | slice 230 ps; top 560 ps or the derived figure | 291.3 ps; 630.6 ps | slice 208.8 ps; top 458.1 ps |
-| Skew at the registers | slice 40 ps; top 100 ps | 56.2 ps; 197.1 ps | slice 47.2 ps, lead aside; top 77.8 ps |
-| Clock network and registers, TT workload | slice 2.6 mW; top 4.92 mW | 3.466 mW; 6.554 mW (r34) | slice 2.436 mW; top 12.448 mW (r56) |
+| Mean insertion at the registers | slice 230 ps; top 560 ps or the derived figure | 291.3 ps; 630.6 ps | slice 208.8 ps; top 458.2 ps |
+| Skew at the registers | slice 40 ps; top 100 ps | 56.2 ps; 197.1 ps | slice 47.2 ps, lead aside; top 77.6 ps |
+| Clock network and registers, TT workload | slice 2.6 mW; top 4.92 mW | 3.466 mW; 6.554 mW (r34) | slice 2.436 mW; top 12.449 mW (r59) |
 
 ## Open items
 
 Every open item is a row of `signoff/pending`, with its figure and cause.
-For release 1.1 the main ones are the top's clock power (12.448 mW against
+For release 1.1 the main ones are the top's clock power (12.449 mW against
 4.92, since registers that take SRAM read data stay on the ungated clock
-as the release requires), the top's flat timing at SS, the slice's skew
-(47.2 ps against 40 after four attempts), the top's insertion against its
-derived figure (458.1 ps against 442.2) and one command's closing build.
-Release 1.0's own rows are kept there. `runs/signoff.csv` holds r54's
-slice figures and r56's top figures.
+as the release requires), the slice's skew (47.2 ps against 40 after four
+attempts), the top's insertion against its derived figure (458.2 ps
+against 442.2) and one command's closing build. Release 1.0's own rows
+are kept there. `runs/signoff.csv` holds r58's slice figures and r59's
+top figures.
 
 ## Tools and commands
 
