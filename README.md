@@ -101,4 +101,4 @@ The test command is `make ci`, which `.ci/run` calls. The closing build is
 targets and what each check covers are in `doc/build.rst`, the design in
 `doc/specification.rst` and `doc/interface.rst`, and the runs in
 `runs/index.rst`.
-A clean-checkout run of `.ci/run` passed in 25.9 minutes (r57, commit 6cb0051).
+A clean-checkout run of `.ci/run` passed in 17.4 minutes (r60, commit 1d323b0).
