@@ -48,6 +48,8 @@ release 1.0's.
   registers take 12.449 mW at TT against the release's goal of 4.92 mW.
   Flat timing of both netlists, scan shift, scan paths, cones and the
   gate-level workload from zero, random and four-state starts pass.
+- Hand-off: `make handoff` writes every view of both levels from r58's
+  slice and r59's top (r61).
 
 ## Targets
 
