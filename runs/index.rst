@@ -74,6 +74,7 @@ r58  both         5565a52     ECO round 2     +4.3    0         -      -        
 r59  bvh_builder  34f695d     ECO 3, run      +12.0   0         +5.5   -         0      8,688  OPEN on the power goal only; flat timing passes
 r60  both         1d323b0     CI              -       -         -      -         -      -      clean-checkout CI passes in 17.4 minutes
 r61  both         f20dfb9     hand-off        -       -         -      -         -      -      every view of both levels from r58 and r59
+r62  both         f20dfb9     make signoff    +12.0   0         +5.5   -         0      8,688  from empty: slice PASS, top OPEN on the goal
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
 
 The top's WNS and hold of r10 are the flow's estimates after the clock tree,
