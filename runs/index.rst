@@ -75,6 +75,7 @@ r59  bvh_builder  34f695d     ECO 3, run      +12.0   0         +5.5   -        
 r60  both         1d323b0     CI              -       -         -      -         -      -      clean-checkout CI passes in 17.4 minutes
 r61  both         f20dfb9     hand-off        -       -         -      -         -      -      every view of both levels from r58 and r59
 r62  both         f20dfb9     make signoff    +12.0   0         +5.5   -         0      8,688  from empty: slice PASS, top OPEN on the goal
+r63  both         c48024a     CI              -       -         -      -         -      -      clean-checkout CI passes in 18.1 minutes
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
 
 The top's WNS and hold of r10 are the flow's estimates after the clock tree,

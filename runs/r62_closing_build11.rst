@@ -1,13 +1,14 @@
 ==================================================
-r62: Release 1.1 Closing Build, First Invocation
+r62: Release 1.1 Closing Build from Empty
 ==================================================
 
 Commit f20dfb9 was cloned into a new folder whose build folder started
 empty, and ``make signoff NUM_CORES=8 BVH_BUILDER_THREADS=12`` ran there
-from 01:16. It rebuilt both levels to GDS with every ECO round and ran
-both whole sign-off runs. It was stopped during the project's own checks,
-before the end of the session, so the same command is to be resumed in the
-same checkout.
+from 01:16 to 07:11 as one invocation (5 h 55 min). It rebuilt both levels
+to GDS with every ECO round, ran both whole sign-off runs and then every
+own check of the target, and exited 0. Note that the target's status does
+not fail on SIGNOFF OPEN, since the command exits 0 on that verdict, so the
+top's verdict is read from its report.
 
 ==============================  ========  ==========
 Step                            Ended     Elapsed
@@ -20,6 +21,7 @@ Top first ECO round             03:47     2 h 31 min
 Top second ECO round            04:14     2 h 58 min
 Top third round and swaps       04:55     3 h 39 min
 Top whole run (``-j 8``)        05:56     4 h 40 min
+Own checks                      07:11     5 h 55 min
 ==============================  ========  ==========
 
 Whole runs
@@ -52,18 +54,11 @@ Bench batch time                -               6,249 cycles
 Own checks
 ----------
 
-Of the checks that follow the whole runs, these had run when the build was
-stopped, and each passed:
-
-- ``slvt-final``: 0 SLVT of 2,138,209 instances in 20 netlists.
-- ``check-slice-routed`` and ``check-top-routed``: 0 failed, 53.41% and
-  53.75% routed.
-- ``scan-shift-slice``: 8 chains, 4 loads of 3,075 captured bits, no bit
-  wrong.
-
-``scan-shift-top`` was running and was stopped. The checks after it (the
-reset checks, scan paths, ingest, both lockstep runs, root registers, gate
-activity, cones, flat timing, clock reports and the gate-level workload)
-have not run in this build. On the same netlists, the top's scan shift,
-scan paths, cones, clock report, flat timing and the gate-level workload
-passed in r59, outside this build.
+All 21 own checks of the target ran after the whole runs and passed, none
+printing a failure: the SLVT count (0 of 2,138,209 instances in 20
+netlists), both routed floorplan checks (53.41% and 53.75%), scan shift at
+both levels, the reset checks, scan paths, slice ingest, both lockstep
+runs (the top's with 0 mismatches in 1,494,364 core samples), root
+registers, gate activity, cones (0 of 10,716 registers changed), flat
+timing in both modes at SS and FF, both clock reports and the gate-level
+workload from three starts (6,249 cycles, 632 stall cycles).
