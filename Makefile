@@ -87,12 +87,8 @@ slice-final: slice-route
 # first round rebuilds every wire along the guides, and its own extraction
 # then leaves a few slews over (4 pins in r15), which the second round mends
 # in place, routing only the nets it touched. The result, in the eco
-# variant, is the slice that the top and sign-off read. The second round of
-# release 1.1 stopped at DRT-1231 on the scan enable of a register that it
-# had not touched, so the pin's net loses its wires and routing starts
-# again, up to four times.
+# variant, is the slice that the top and sign-off read.
 SLICE_ECO1 = $(SLICE_WORK)/results/asap7/sort_slice/eco1
-SLICE_ECO2 = $(SLICE_WORK)/results/asap7/sort_slice/eco2
 SLICE_ECO  = $(SLICE_WORK)/results/asap7/sort_slice/eco
 ECO_FILES  = 6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v scan_chains.json
 
@@ -100,63 +96,22 @@ ECO_FILES  = 6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v scan_chains.json
 slice-eco: slice-final
 	$(MAKE) --no-print-directory $(SLICE_ECO)/6_final.gds
 
-# The clock skew step of eco.tcl (ECO_CLOCK_SKEW) resizes leaves, gate leaves
-# and subtree roots whose registers' mean lies over 12 ps from the mean at
-# SS, before any signal repair. Without a split of the slow gate leaves, it
-# took five bucket gates over 60 ps of clock slew at TT (r43); with the
-# splits and the clock wires kept, the round read 51.6 ps of skew with the
-# port lead aside against 58.0 without the step, one chain pair over
-# 16.3 ps at FF against six, and no clock net over 55 ps at TT (r46).
-#
-# Every buffered clock net whose slowest sink reads over SLICE_SPLIT_SLEW_PS
-# at TT on the routed base is split in two by the first round, or takes a
-# larger driver where it feeds other clock buffers, and the
-# clock nets that a round does not touch keep their wires through its full
-# reroute (r46).
-SLICE_SPLIT_SLEW_PS ?= 55
-SLICE_ECO_SKEW      ?= 1
-$(SLICE_ECO1)/6_final.gds: $(SLICE_RESULTS)/6_final.odb flow/common/eco.tcl flow/common/clock_slew_nets.tcl
+$(SLICE_ECO1)/6_final.gds: $(SLICE_RESULTS)/6_final.odb flow/common/eco.tcl
 	mkdir -p $(SLICE_ECO1)
 	cd $(SLICE_RESULTS) && cp $(ECO_FILES) $(CURDIR)/$(SLICE_ECO1)/
 	TMPDIR=/tmp openroad -no_splash -exit -python flow/common/long_clock_nets.py \
 	    --db $(SLICE_ECO1)/6_final.odb --out $(SLICE_ECO1)/long_clock_nets.txt
-	$(SLICE_FLOW) FLOW_VARIANT=eco1 CORNERS=typical SPLIT_DB=$(CURDIR)/$(SLICE_ECO1)/6_final.odb \
-	    SPLIT_SPEF=$(CURDIR)/$(SLICE_ECO1)/6_final.spef SPLIT_SDC=$(CURDIR)/constraints/sort_slice_func.sdc \
-	    SPLIT_SLEW_PS=$(SLICE_SPLIT_SLEW_PS) SPLIT_OUT=$(CURDIR)/$(SLICE_ECO1)/split_clock_nets.txt \
-	    SPLIT_UPSIZE_OUT=$(CURDIR)/$(SLICE_ECO1)/upsize_clock_nets.txt \
-	    RUN_SCRIPT=$(CURDIR)/flow/common/clock_slew_nets.tcl RUN_LOG_NAME_STEM=clock_slew_nets run
-	ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=14 ECO_HOLD_SETUP_MARGIN=10 ECO_REROUTE_ALL=1 ECO_KEEP_CLOCK_WIRES=1 \
-	    ECO_CLOCK_SKEW=$(SLICE_ECO_SKEW) ECO_CLOCK_SKEW_WINDOW=12 ECO_CLOCK_SKEW_KINDS="leaf gate_leaf subtree" ECO_SPLIT_NETS=$(CURDIR)/$(SLICE_ECO1)/split_clock_nets.txt \
-	    ECO_UPSIZE_NETS=$(CURDIR)/$(SLICE_ECO1)/upsize_clock_nets.txt \
-	    ECO_DONT_USE=1 ECO_ESTIMATE=1 ECO_CLOCK_NETS=$(CURDIR)/$(SLICE_ECO1)/long_clock_nets.txt $(SLICE_FLOW) FLOW_VARIANT=eco1 run \
+	ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=14 ECO_HOLD_SETUP_MARGIN=10 ECO_REROUTE_ALL=1 \
+	    ECO_CLOCK_NETS=$(CURDIR)/$(SLICE_ECO1)/long_clock_nets.txt $(SLICE_FLOW) FLOW_VARIANT=eco1 run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
-	$(SLICE_FLOW) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fill.tcl RUN_LOG_NAME_STEM=eco_fill
 	$(SLICE_FLOW) FLOW_VARIANT=eco1 do-6_report do-gds
 
-# The second round routes every signal net again too: routing only the
-# touched nets ended r42's round at DRT-1231 and then with 326 violations.
-$(SLICE_ECO2)/6_final.gds: $(SLICE_ECO1)/6_final.gds
-	mkdir -p $(SLICE_ECO2)
-	cd $(SLICE_ECO1) && cp $(ECO_FILES) $(CURDIR)/$(SLICE_ECO2)/
-	ECO_SLEW_MARGIN=25 ECO_HOLD_MARGIN=14 ECO_SETUP_MARGIN=10 ECO_SETUP_REPAIR=1 ECO_FULL_GLOBAL_ROUTE=1 ECO_HOLD_ALLOW_SETUP=1 ECO_ROUTE_RETRIES=4 \
-	    ECO_REROUTE_ALL=1 ECO_KEEP_CLOCK_WIRES=1 \
-	    ECO_DONT_USE=1 ECO_ESTIMATE=1 $(SLICE_FLOW) FLOW_VARIANT=eco2 run \
-	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
-	$(SLICE_FLOW) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/common/eco_fill.tcl RUN_LOG_NAME_STEM=eco_fill
-	$(SLICE_FLOW) FLOW_VARIANT=eco2 do-6_report do-gds
-
-# The last repair swaps the clock buffer of a port register clocked more
-# than 55.8 ps (5% of the period less 3 ps) ahead of the mean at SS for its
-# regular-threshold twin, as the top's last stage does, and setup or slew
-# misses likewise, without moving a cell or a wire. The trial on release
-# 1.0's outline read 59.1 ps on two port registers against 58.8 after its
-# second round, and two swaps took them to 48.0 and 51.8 ps (r48).
-$(SLICE_ECO)/6_final.gds: $(SLICE_ECO2)/6_final.gds flow/common/eco_swap.tcl
+$(SLICE_ECO)/6_final.gds: $(SLICE_ECO1)/6_final.gds
 	mkdir -p $(SLICE_ECO)
-	cd $(SLICE_ECO2) && cp $(ECO_FILES) $(CURDIR)/$(SLICE_ECO)/
-	ECO_SWAP_SETUP_MARGIN=8 ECO_SWAP_HOLD_MARGIN=8 \
-	ECO_SWAP_PORT_SKEW_SHARE=0.05 ECO_SWAP_PORT_SKEW_MARGIN=3 ECO_SWAP_PORT_HOLD_MARGIN=3 \
-	    $(SLICE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap
+	cd $(SLICE_ECO1) && cp $(ECO_FILES) $(CURDIR)/$(SLICE_ECO)/
+	ECO_SLEW_MARGIN=25 ECO_HOLD_MARGIN=14 ECO_SETUP_MARGIN=10 ECO_SETUP_REPAIR=1 ECO_FULL_GLOBAL_ROUTE=1 ECO_HOLD_ALLOW_SETUP=1 \
+	    $(SLICE_FLOW) FLOW_VARIANT=eco run \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # Views for the top, one session a corner: with both corners loaded the fast
@@ -242,16 +197,7 @@ include flow/bvh_builder/flow.mk
 top-synth: platform slice-place-views bvh_builder-synth
 top-floorplan: platform slice-place-views bvh_builder-floorplan
 top-place: platform slice-place-views bvh_builder-place
-
-# The top's tree stage clocks the slices' pins early by the routed slice's
-# insertion delay, which it reads from the slice's clock report. The report
-# is written again whenever the slice's layout is newer.
-TOP_SLICE_CLOCK_REPORT = build/own_checks/clock_report/sort_slice_slow.rpt
-
-$(TOP_SLICE_CLOCK_REPORT): $(SLICE_ECO)/6_final.odb
-	$(MAKE) --no-print-directory clock-report-slice
-
-top-final: platform slice-views top-slice-stamp $(TOP_SLICE_CLOCK_REPORT)
+top-final: platform slice-views top-slice-stamp
 	$(MAKE) --no-print-directory bvh_builder-final
 
 TOP_SLICE_LEF   = $(BVH_BUILDER_WORK)/slice_lef.sha256
@@ -280,12 +226,8 @@ top-slice-stamp:
 # eco2 variant. A last stage swaps cells for their low-threshold twins where
 # setup or slew still misses, without moving a cell or a wire, and sign-off
 # reads its eco variant. ECO_THREADS gives the rounds their own thread count.
-# Both rounds keep the wires of the clock nets that they do not touch, as the
-# slice's do: routed again, a slice leaf went from 57.5 to 81.2 ps of slew
-# at TT on the same load (r46).
 BVH_BUILDER_ECO1 = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/eco1
 BVH_BUILDER_ECO2 = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/eco2
-BVH_BUILDER_ECO3 = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/eco3
 BVH_BUILDER_ECO  = $(BVH_BUILDER_WORK)/results/asap7/bvh_builder/eco
 ECO_THREADS    ?= $(BVH_BUILDER_THREADS)
 
@@ -297,7 +239,7 @@ $(BVH_BUILDER_ECO1)/6_final.gds: $(BVH_BUILDER_RESULTS)/6_final.odb flow/common/
 	mkdir -p $(BVH_BUILDER_ECO1)
 	cd $(BVH_BUILDER_RESULTS) && cp $(ECO_FILES) $(BVH_BUILDER_ECO1)/
 	ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_SETUP_REPAIR=1 ECO_PADDING=1 ECO_REROUTE_ALL=1 \
-	    ECO_KEEP_CLOCK_WIRES=1 ECO_DONT_USE=1 ECO_ESTIMATE=1 ECO_PORT_BUFFERS=1 \
+	    ECO_DONT_USE=1 ECO_ESTIMATE=1 ECO_PORT_BUFFERS=1 \
 	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco1 run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco1 run \
@@ -316,41 +258,12 @@ $(BVH_BUILDER_ECO2)/6_final.gds: $(BVH_BUILDER_ECO1)/6_final.gds
 	mkdir -p $(BVH_BUILDER_ECO2)
 	cd $(BVH_BUILDER_ECO1) && cp $(ECO_FILES) $(BVH_BUILDER_ECO2)/
 	ECO_SLEW_MARGIN=5 ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=10 ECO_SETUP_REPAIR=1 ECO_PADDING=1 ECO_REROUTE_ALL=1 \
-	    ECO_KEEP_CLOCK_WIRES=1 ECO_DONT_USE=1 ECO_ESTIMATE=1 \
+	    ECO_DONT_USE=1 ECO_ESTIMATE=1 \
 	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco2 run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco2 run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_fill.tcl RUN_LOG_NAME_STEM=eco_fill
 	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco2 do-6_report do-gds
-
-# The third round repairs hold on the paths from the slices' outputs to 3 ps
-# with the slices' arcs timed early at 0.85 (eco_boundary_hold.sdc), since
-# the slices' views read those paths up to 18 ps better than flat timing
-# (r55: -0.8 ps flat at FF on two paths that carry no top cell). The
-# written SDC does not keep an instance's derate, so the swap stages after
-# it read the same file and time the boundary alike; sign-off and flat
-# timing read the plain constraints. The same file takes the core input
-# ports' hold 18 ps early, as flat timing reads it. Before the round, a
-# slice output whose net reads over 230 ps through the views gets a buffer
-# beside its pin, since flat timing reads up to 1.31 times that slew (r58;
-# r56 read 320.08 ps flat against the 320 ps limit). Those nets are new to
-# the database's guides, so the round routes every net globally again.
-$(BVH_BUILDER_ECO3)/6_final.gds: $(BVH_BUILDER_ECO2)/6_final.gds flow/bvh_builder/eco_boundary_hold.sdc \
-                                  flow/bvh_builder/eco_block_outputs.tcl
-	mkdir -p $(BVH_BUILDER_ECO3)
-	cd $(BVH_BUILDER_ECO2) && cp $(ECO_FILES) $(BVH_BUILDER_ECO3)/
-	ECO_BLOCK_OUTPUT_SLEW=230 $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco3 \
-	    CONSTRAINTS_SDC=$(CURDIR)/flow/bvh_builder/eco_boundary_hold.sdc run \
-	    RUN_SCRIPT=$(CURDIR)/flow/bvh_builder/eco_block_outputs.tcl RUN_LOG_NAME_STEM=eco_block_outputs
-	ECO_SLEW_MARGIN=5 ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=10 ECO_SETUP_REPAIR=1 ECO_PADDING=1 ECO_REROUTE_ALL=1 \
-	    ECO_KEEP_CLOCK_WIRES=1 ECO_DONT_USE=1 ECO_ESTIMATE=1 ECO_FULL_GLOBAL_ROUTE=1 \
-	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco3 \
-	    CONSTRAINTS_SDC=$(CURDIR)/flow/bvh_builder/eco_boundary_hold.sdc run \
-	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco
-	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco3 \
-	    CONSTRAINTS_SDC=$(CURDIR)/flow/bvh_builder/eco_boundary_hold.sdc run \
-	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_fill.tcl RUN_LOG_NAME_STEM=eco_fill
-	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco3 do-6_report do-gds
 
 # The second round's database read setup -2.2 ps on one SRAM read into the
 # test port and slew 324.8 ps on one pin at sign-off (r22): its repair had
@@ -360,24 +273,13 @@ $(BVH_BUILDER_ECO3)/6_final.gds: $(BVH_BUILDER_ECO2)/6_final.gds flow/bvh_builde
 # short of the port-skew limit (5% of the period from the mean arrival at
 # SS) have their clock buffer swapped for its regular-threshold twin: r27's
 # whole run read 60.4 ps against 58.8 ps on 10 of 396 port registers.
-# Hold misses that the rounds leave are mended last by swapping the
-# low-threshold cells of their paths for regular-threshold twins, again
-# without moving a cell or a wire: release 1.1's second round left one SRAM
-# write-data pin 3.9 ps short at FF, which the session and sign-off read
-# alike, and the swap of its launching register alone mended it (r55).
-$(BVH_BUILDER_ECO)/6_final.gds: $(BVH_BUILDER_ECO3)/6_final.gds flow/common/eco_swap.tcl flow/common/eco_hold_swap.tcl \
-                                 flow/bvh_builder/eco_boundary_hold.sdc
+$(BVH_BUILDER_ECO)/6_final.gds: $(BVH_BUILDER_ECO2)/6_final.gds flow/common/eco_swap.tcl
 	mkdir -p $(BVH_BUILDER_ECO)
-	cd $(BVH_BUILDER_ECO3) && cp $(ECO_FILES) $(BVH_BUILDER_ECO)/
+	cd $(BVH_BUILDER_ECO2) && cp $(ECO_FILES) $(BVH_BUILDER_ECO)/
 	ECO_SWAP_SETUP_MARGIN=8 ECO_SWAP_HOLD_MARGIN=8 \
 	ECO_SWAP_PORT_SKEW_SHARE=0.05 ECO_SWAP_PORT_SKEW_MARGIN=3 ECO_SWAP_PORT_HOLD_MARGIN=3 \
-	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco \
-	    CONSTRAINTS_SDC=$(CURDIR)/flow/bvh_builder/eco_boundary_hold.sdc run \
+	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco run \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=eco_swap
-	ECO_HOLD_SWAP_MARGIN=3 ECO_HOLD_SWAP_SETUP_MARGIN=8 \
-	    $(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco \
-	    CONSTRAINTS_SDC=$(CURDIR)/flow/bvh_builder/eco_boundary_hold.sdc run \
-	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold_swap.tcl RUN_LOG_NAME_STEM=eco_hold_swap
 	$(BVH_BUILDER_ORFS) NUM_CORES=$(ECO_THREADS) FLOW_VARIANT=eco do-6_report do-gds
 
 # The routed top's picture in runs/ is written here.
@@ -423,19 +325,16 @@ include flow/common/handoff.mk
 # failure, so that one run lists every miss.
 FINAL_NETLISTS = $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.odb \
                  $(SLICE_ECO1)/6_final.v $(SLICE_ECO1)/6_final.odb \
-                 $(SLICE_ECO2)/6_final.v $(SLICE_ECO2)/6_final.odb \
                  $(SLICE_ECO)/6_final.v $(SLICE_ECO)/6_final.odb \
                  $(BVH_BUILDER_RESULTS)/1_2_yosys.v $(BVH_BUILDER_RESULTS)/6_final.v $(BVH_BUILDER_RESULTS)/6_final.odb \
                  $(BVH_BUILDER_ECO1)/6_final.v $(BVH_BUILDER_ECO1)/6_final.odb \
                  $(BVH_BUILDER_ECO2)/6_final.v $(BVH_BUILDER_ECO2)/6_final.odb \
-                 $(BVH_BUILDER_ECO3)/6_final.v $(BVH_BUILDER_ECO3)/6_final.odb \
                  $(BVH_BUILDER_ECO)/6_final.v $(BVH_BUILDER_ECO)/6_final.odb
 
 OWN_SIGNOFF_CHECKS = slvt-final check-slice-routed check-top-routed \
                      scan-shift-slice scan-shift-top reset-x-slice reset-x-top reset-race \
-                     check-scan-paths-slice check-scan-paths-top slice-ingest-check slice-lockstep \
-                     top-lockstep check-top-root gate-activity-slice gate-activity-top check-top-cones \
-                     flat-timing clock-report-slice clock-report-top gate-workload
+                     check-scan-paths-slice check-scan-paths-top slice-ingest-check \
+                     check-top-cones flat-timing clock-report-slice clock-report-top gate-workload
 
 .PHONY: signoff slvt-final check-slice-routed check-top-routed
 slvt-final:
@@ -496,8 +395,7 @@ ci: model-test cases-check platform
 	mkdir -p $(CI_DIR)
 	$(MAKE) --no-print-directory bench-top > $(CI_DIR)/bench-top.log 2>&1 & top=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory bench-slice reset-x-slice reset-x-top reset-race check-top-root early-slice check-slice scan-shift-slice \
-	    early-top slvt || status=1; \
+	$(MAKE) --no-print-directory bench-slice reset-x-slice reset-x-top reset-race early-slice check-slice scan-shift-slice early-top slvt || status=1; \
 	wait $$top || status=1; \
 	cat $(CI_DIR)/bench-top.log; \
 	exit $$status

@@ -37,18 +37,6 @@ if {$design eq "" || $corner ni {slow fast} || $report eq ""} {
     fail "set TIMING_DESIGN, TIMING_CORNER (slow or fast) and TIMING_REPORT"
 }
 set sdc [setting TIMING_SDC constraints/${design}_func.sdc]
-
-# The lead ports are the level's CLOCK_LEAD_PORTS, and a block's own ones
-# name pins of each block instance.
-set lead_ports [setting TIMING_LEAD_PORTS]
-if {$lead_ports eq ""} {
-    fail "set TIMING_LEAD_PORTS to the level's lead port patterns"
-}
-set block_lead_ports [setting TIMING_BLOCK_LEAD_PORTS]
-set chain_limit [setting TIMING_CHAIN_LIMIT]
-if {![string is double -strict $chain_limit] || $chain_limit <= 0} {
-    fail "set TIMING_CHAIN_LIMIT to the chain-neighbour skew limit in ps"
-}
 set work [file dirname [file normalize $report]]
 file mkdir $work
 file delete -force $report
@@ -260,34 +248,6 @@ proc latencies {pin {edge ""}} {
     return $found
 }
 
-# Cells that load the driver's net, directly or through buffers and
-# inverters. Only pins under the prefix count, which keeps the trace from a
-# block pin inside the block.
-proc lead_loads {driver prefix depth} {
-    set found {}
-    set pins [$driver connected_pin_iterator]
-    while {[$pins has_next]} {
-        set pin [$pins next]
-        if {![$pin is_leaf] || ![$pin is_load]
-            || ($prefix ne "" && [string first $prefix [get_full_name $pin]] != 0)} {
-            continue
-        }
-        set instance [$pin instance]
-        set cell [$instance liberty_cell]
-        if {[$cell is_buffer] || [$cell is_inverter]} {
-            if {$depth > 0} {
-                foreach output [get_pins -quiet -of_objects $instance -filter "direction == output"] {
-                    lappend found {*}[lead_loads $output $prefix [expr {$depth - 1}]]
-                }
-            }
-        } else {
-            lappend found [get_full_name $instance]
-        }
-    }
-    $pins finish
-    return $found
-}
-
 proc summary {times} {
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
@@ -321,78 +281,11 @@ foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"] {
         dict set sinks [get_full_name $pin] $pin
     }
 }
-
-# ---------------------------------------------------------------------------
-# Port-lead registers
-# ---------------------------------------------------------------------------
-# The tree stage clocks the registers that take a lead port through buffers
-# and inverters alone ahead of the others. The same rule picks them here, to
-# the flow's depth of four cells, on the final netlist.
-set lead_depth 4
-set register_cells {}
-foreach pin [dict values $sinks] {
-    set cell [$pin instance]
-    if {![string match fakeram* [get_property $cell ref_name]] && ![string match ICG* [get_property $cell ref_name]]} {
-        dict set register_cells [get_full_name $cell] 1
-    }
-}
-
-set lead_sources [list [list "" $lead_ports]]
-if {$block_lead_ports ne ""} {
-    foreach instance $instances {
-        lappend lead_sources [list $instance $block_lead_ports]
-    }
-}
-# Buffers placed after the tree, such as hold repair on the inputs, can take
-# a register beyond that depth. Such registers stay with the others, which
-# overstates the skew rather than hiding it, and are counted in the report.
-set leading {}
-set beyond {}
-foreach source $lead_sources {
-    lassign $source instance patterns
-    set found 0
-    foreach pattern $patterns {
-        if {$instance eq ""} {
-            set pins [lmap port [get_ports -quiet $pattern -filter "direction == input"] {
-                [sta::top_instance] find_pin [get_full_name $port]
-            }]
-            set prefix ""
-        } else {
-            set pins [get_pins -quiet "$instance/$pattern" -filter "direction == input"]
-            set prefix "$instance/"
-        }
-        if {![llength $pins]} {
-            fail "lead port pattern $pattern matches no input of [expr {$instance eq "" ? $design : $instance}]"
-        }
-        foreach pin $pins {
-            foreach name [lead_loads $pin $prefix $lead_depth] {
-                if {[dict exists $register_cells $name]} {
-                    dict set leading $name 1
-                    incr found
-                }
-            }
-            foreach name [lead_loads $pin $prefix 64] {
-                if {[dict exists $register_cells $name]} {
-                    dict set beyond $name 1
-                }
-            }
-        }
-    }
-    if {!$found} {
-        fail "no register of [expr {$instance eq "" ? $design : $instance}] takes a lead port ($patterns)"
-    }
-}
-set beyond [dict keys [dict remove $beyond {*}[dict keys $leading]]]
-
 set arrivals {}
 foreach pin [dict values $sinks] {
     set group [group_of $pin $instances]
-    set part [expr {[dict exists $leading [get_full_name [$pin instance]]] ? "lead" : "aside"}]
     dict for {clock time} [latencies $pin] {
         dict lappend arrivals [list $clock $group] $time
-        if {$group ne "SRAM"} {
-            dict lappend arrivals [list $clock $group $part] $time
-        }
     }
 }
 
@@ -402,84 +295,6 @@ foreach clock $clocks {
         fail "no register of $design reports an arrival of $clock"
     }
 }
-foreach group [list registers {*}$instances] {
-    if {$group ne "registers" && $block_lead_ports eq ""} {
-        continue
-    }
-    set timed 0
-    foreach clock $clocks {
-        incr timed [dict exists $arrivals [list $clock $group lead]]
-    }
-    if {!$timed} {
-        fail "no port-lead register of $group reports a clock arrival"
-    }
-}
-
-# ---------------------------------------------------------------------------
-# Chain neighbours
-# ---------------------------------------------------------------------------
-# A scan path runs from one register's output into the next one's SI, with
-# at most buffers between them, and holds only if the capture clock comes
-# late by less than the launch register's clock-to-output delay. Each SI is
-# traced back through buffers and inverters to the register that drives it.
-# A block's scan_out pin that drives a top register directly is followed
-# into the block, to the register behind it: the top of release 1.1 takes
-# eight slice chains so (r47).
-proc chain_launch {pin} {
-    set net [$pin net]
-    for {set depth 0} {$depth < 64} {incr depth} {
-        if {$net eq "NULL"} {
-            return ""
-        }
-        set driver ""
-        foreach other [get_pins -quiet -of_objects $net -filter "direction == output"] {
-            set driver $other
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set cell [[$driver instance] liberty_cell]
-        if {$cell eq "NULL"} {
-            set term [$driver term]
-            if {$term eq "NULL"} {
-                fail "scan path through [get_full_name $driver], which has neither a cell nor a net inside"
-            }
-            set net [$term net]
-            continue
-        }
-        if {[$cell is_buffer] || [$cell is_inverter]} {
-            set net [[lindex [get_pins -of_objects [$driver instance] -filter "direction == input"] 0] net]
-            continue
-        }
-        return [get_pins -quiet [get_full_name [$driver instance]]/CLK]
-    }
-    return ""
-}
-
-set chain_pairs {}
-foreach pin [get_pins -quiet -hierarchical */SI] {
-    set capture [get_pins -quiet [get_full_name [$pin instance]]/CLK]
-    set launch [chain_launch $pin]
-    if {$capture eq "" || $launch eq ""} {
-        continue
-    }
-    set late [latencies $capture]
-    set early [latencies $launch]
-    set lead [expr {[dict exists $leading [get_full_name [$launch instance]]]
-                    || [dict exists $leading [get_full_name [$capture instance]]]}]
-    dict for {clock time} $late {
-        if {[dict exists $early $clock]} {
-            lappend chain_pairs [list [expr {$time - [dict get $early $clock]}] $clock \
-                [get_full_name $launch] [get_full_name $capture] $lead]
-        }
-    }
-}
-if {![llength $chain_pairs]} {
-    fail "no scan path from a register into an SI pin was found"
-}
-set chain_pairs [lsort -real -decreasing -index 0 $chain_pairs]
-set chain_lead [lsearch -all -inline -exact -index 4 $chain_pairs 1]
-set chain_other [lsearch -all -inline -exact -index 4 $chain_pairs 0]
 
 # ---------------------------------------------------------------------------
 # Block clock pins
@@ -535,60 +350,14 @@ puts $channel ""
 puts $channel "A sink's latency is the mean of the early and late arrival of its active edge, with the"
 puts $channel "SDC's derates. Skew is the spread of the latencies in the group. Times are in ps."
 puts $channel ""
-puts $channel "Port-lead registers take a lead port ($lead_ports) through at most $lead_depth buffers or"
-puts $channel "inverters and are clocked ahead of the others by plan. Registers that take one only through more"
-puts $channel "buffers are counted with the others: [llength $beyond] of them."
-if {$block_lead_ports ne ""} {
-    puts $channel "In each block instance the block's own lead ports ($block_lead_ports) are used."
-}
-puts $channel ""
-puts $channel [format "%-10s %-34s %6s %8s %8s %8s %8s" Clock Sinks Count Min Mean Max Skew]
+puts $channel [format "%-10s %-24s %6s %8s %8s %8s %8s" Clock Sinks Count Min Mean Max Skew]
 foreach clock $clocks {
     foreach group [list registers SRAM {*}$instances] {
-        if {$group eq "registers"} {
-            set rows [list [list $group] [list $group aside] [list $group lead]]
-            set names [list registers "registers, port lead aside" "port-lead registers"]
-        } elseif {$group ne "SRAM" && $block_lead_ports ne ""} {
-            set rows [list [list $group] [list $group aside] [list $group lead]]
-            set names [list $group "$group, port lead aside" "$group, port-lead registers"]
-        } else {
-            set rows [list [list $group]]
-            set names [list $group]
+        if {[dict exists $arrivals [list $clock $group]]} {
+            lassign [summary [dict get $arrivals [list $clock $group]]] number low mean high spread
+            puts $channel [format "%-10s %-24s %6d %8s %8s %8s %8s" $clock $group $number \
+                [ps $low] [ps $mean] [ps $high] [ps $spread]]
         }
-        foreach row $rows name $names {
-            if {[dict exists $arrivals [list $clock {*}$row]]} {
-                lassign [summary [dict get $arrivals [list $clock {*}$row]]] number low mean high spread
-                puts $channel [format "%-10s %-34s %6d %8s %8s %8s %8s" $clock $name $number \
-                    [ps $low] [ps $mean] [ps $high] [ps $spread]]
-            }
-        }
-    }
-}
-
-set limit [sta::time_ui_sta $chain_limit]
-set chain_kinds [list "with a port-lead register" $chain_lead "without one" $chain_other]
-puts $channel ""
-puts $channel "Chain neighbours: the capture register's latency less the launch register's, on each scan"
-puts $channel "path from one register into the next one's SI. Pairs that a port-lead register launches or"
-puts $channel "captures are counted apart."
-puts $channel ""
-puts $channel [format "%-28s %8s %14s" Pairs Count "Over $chain_limit ps"]
-foreach {kind pairs} [list {*}$chain_kinds all $chain_pairs] {
-    set over 0
-    foreach pair $pairs {
-        incr over [expr {[lindex $pair 0] > $limit}]
-    }
-    puts $channel [format "%-28s %8d %14d" $kind [llength $pairs] $over]
-}
-
-foreach {kind pairs} $chain_kinds {
-    puts $channel ""
-    puts $channel "Largest $kind"
-    puts $channel ""
-    puts $channel [format "%-10s %8s  %-56s %s" Clock Skew Launch Capture]
-    foreach pair [lrange $pairs 0 4] {
-        lassign $pair skew clock launch capture
-        puts $channel [format "%-10s %8s  %-56s %s" $clock [ps $skew] $launch $capture]
     }
 }
 

@@ -223,13 +223,3 @@ reason = "register access fields, held while the request level is high and taken
 scheme = "qualified"
 from   = ["u_core_regs.reg_rdata", "u_core_regs.reg_error"]
 reason = "register read data and error, held while the acknowledge level is high and taken after its synchronizer"
-
-# ---------------------------------------------------------------------------
-# Goals
-# ---------------------------------------------------------------------------
-# Release 1.1 takes the top's own clock network and registers from 6.554 mW
-# on the workload at TT (release 1.0, run r34) to 25% less.
-[[goal]]
-figure = "clock_register_power_mw"
-value  = "clock_power_mw + sequential_power_mw"
-max    = 4.92

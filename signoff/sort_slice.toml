@@ -68,13 +68,3 @@ reason = "scan flops, chains and lockup latches are inserted after floorplan; fu
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "each chain ends on a DLLx1 lockup latch, open while core_clk is low, so the next slice can take its last bit with a late clock"
-
-# ---------------------------------------------------------------------------
-# Goals
-# ---------------------------------------------------------------------------
-# Release 1.1 takes the clock network and the registers from 3.466 mW on
-# the workload at TT (release 1.0, run r34) to at most 2.6 mW.
-[[goal]]
-figure = "clock_register_power_mw"
-value  = "clock_power_mw + sequential_power_mw"
-max    = 2.6

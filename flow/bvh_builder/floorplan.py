@@ -19,13 +19,8 @@ ASPECT            = 1.2
 CORE_MARGIN       = 2.16
 
 # The outline is frozen from the standard-cell area of the routed top of
-# the frozen RTL, taps, clock tree and hold buffers included (r15), and from
-# the slices of release 1.0 (109.62 um a side). Release 1.1's slice is
-# derived again at 108.81 um, and the top keeps release 1.0's outline: its
-# routed utilization on it stays inside the 53 to 55% window (54.22% with
-# the release 1.0 slices, r47; about 53.7% with the new ones).
+# the frozen RTL, taps, clock tree and hold buffers included (r15).
 ROUTED_CELL_AREA  = 8418.0
-FROZEN_SLICE_SIDE = 109.62
 
 SLICE_MASTER      = "sort_slice"
 SLICE_COUNT       = 4
@@ -139,7 +134,6 @@ bank_width, bank_height = size_of(banks[0])
 stage_width, stage_height = size_of(stage)
 
 macro_area = sum(w * h for w, h in map(size_of, slices + banks + [stage]))
-outline_macro_area = SLICE_COUNT * FROZEN_SLICE_SIDE ** 2 + sum(w * h for w, h in map(size_of, banks + [stage]))
 synth_area = sum(microns(i.getMaster().getWidth()) * microns(i.getMaster().getHeight())
                  for i in block.getInsts() if not i.getMaster().isBlock())
 cell_area = args.cell_area if args.cell_area is not None else ROUTED_CELL_AREA
@@ -150,7 +144,7 @@ cell_area = args.cell_area if args.cell_area is not None else ROUTED_CELL_AREA
 
 # The die is 1.2:1 and the core, one margin inside it, holds the target
 # utilization: (1.2 H - 2m)(H - 2m) = area, solved for H.
-core_area_target = (cell_area + outline_macro_area) / UTILIZATION
+core_area_target = (cell_area + macro_area) / UTILIZATION
 m = CORE_MARGIN
 a = ASPECT
 height = (2 * m * (a + 1) + math.sqrt((2 * m * (a + 1)) ** 2 - 4 * a * (4 * m * m - core_area_target))) / (2 * a)

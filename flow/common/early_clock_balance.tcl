@@ -103,9 +103,9 @@ foreach entry $::early_clock_pins {
         set input [balance_input $driver]
         set feed [$input getNet]
         incr balance_stages
-        set net [odb::dbNet_create $block clknet_early_balance_$balance_stages]
+        set net [odb::dbNet_create $block clknet_balance_$balance_stages]
         $net setSigType CLOCK
-        set stage [odb::dbInst_create $block $balance_master clkbuf_early_balance_$balance_stages]
+        set stage [odb::dbInst_create $block $balance_master clkbuf_balance_$balance_stages]
         [$stage findITerm A] connect $feed
         [$stage findITerm Y] connect $net
         $input connect $net

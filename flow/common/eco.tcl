@@ -5,8 +5,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
 # The flow's list of barred cells is not applied when a database is loaded,
-# and slew repair of r20 strung HB1xp67 delay cells as repeaters. Release
-# 1.0's slice rounds ran without ECO_DONT_USE and ECO_ESTIMATE.
+# and slew repair of r20 strung HB1xp67 delay cells as repeaters. The
+# slice's signed-off rounds ran without ECO_DONT_USE and ECO_ESTIMATE.
 if {[info exists ::env(ECO_DONT_USE)]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -103,14 +103,6 @@ foreach name $detours {
         incr sum_x $x
         incr sum_y $y
     }
-    # A designed tree's leaves are clusters of up to 48 sinks within 30 um,
-    # whose routed length runs past twice their box without any detour
-    # (40 to 50 um over 17 to 21 um boxes). A repeater would put a whole
-    # stage ahead of the leaf's registers, so such leaves are kept as built.
-    if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK) && [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
-        utl::info FLW 939 "eco: $name is a designed leaf, kept without a repeater"
-        continue
-    }
     set sink_x [expr {$sum_x / [llength $sinks]}]
     set sink_y [expr {$sum_y / [llength $sinks]}]
     lassign [center [$driver getBBox]] driver_x driver_y
@@ -141,49 +133,6 @@ foreach name $detours {
         [expr {($driver_x + $sink_x) / 2.0 / $micron}] [expr {$turn_y / double($micron)}]]
 }
 
-# A clock net that feeds other clock buffers and runs over the slew limit
-# takes its driver one size up the ladder instead of a split (r46).
-set upsize_ladder {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set upsize_nets {}
-if {[info exists ::env(ECO_UPSIZE_NETS)]} {
-    set listing [open $::env(ECO_UPSIZE_NETS)]
-    set upsize_nets [split [string trim [read $listing]] "\n"]
-    close $listing
-}
-foreach name $upsize_nets {
-    if {$name eq ""} {
-        continue
-    }
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        utl::error FLW 952 "eco: no net $name"
-    }
-    set driver_inst NULL
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver_inst [$iterm getInst]
-        }
-    }
-    if {$driver_inst eq "NULL"} {
-        utl::error FLW 953 "eco: $name has no driving cell"
-    }
-    set from [[$driver_inst getMaster] getName]
-    set step [lsearch -exact $upsize_ladder $from]
-    if {$step < 0 || $step == [llength $upsize_ladder] - 1} {
-        utl::warn FLW 954 "eco: $name is driven by $from, which the ladder cannot take up"
-        continue
-    }
-    set to [lindex $upsize_ladder [expr {$step + 1}]]
-    $driver_inst swapMaster [[ord::get_db] findMaster $to]
-    foreach iterm [$driver_inst getITerms] {
-        set pin_net [$iterm getNet]
-        if {$pin_net ne "NULL" && ![$pin_net isSpecial]} {
-            dict set rerouted [$pin_net getName] $pin_net
-        }
-    }
-    utl::info FLW 955 "eco: [$driver_inst getName] on $name from $from to $to"
-}
-
 # A long leaf net is split in two along the longer side of its sinks' box.
 # The far half moves to a copy of the leaf buffer, fed from the same net and
 # placed at that half's centre, so that both halves keep the tree's level.
@@ -201,10 +150,6 @@ foreach name $long_leaves {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         utl::error FLW 943 "eco: no net $name"
-    }
-    if {[dict exists $rerouted $name]} {
-        utl::info FLW 951 "eco: $name took a detour repeater and is not split"
-        continue
     }
     set driver NULL
     set places {}
@@ -307,19 +252,10 @@ foreach bterm [$block getBTerms] {
     dict set rerouted [$port_net getName] $port_net
     utl::info FLW 946 "eco: [$bterm getName] driven by $driver_master with $loads other loads gets port_buffer_$port_buffers"
 }
-
-# Clock skew, before any signal repair, so that hold repair sees the
-# resized tree. Resized drivers are unlocked and legalized below, and their
-# nets are routed again, like every other changed cell.
-set skew [expr {[info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW)}]
-if {$skew} {
-    source [file join [file dirname [info script]] eco_clock_skew.tcl]
-}
-
 # Removing the fillers leaves the estimator with invalid parasitics, and
 # repair_design then stops at EST-0104 unless they are estimated again, as
-# a round with port buffers did anyway. Resized clock drivers do the same.
-if {$port_buffers > 0 || $estimate || $skew} {
+# a round with port buffers did anyway.
+if {$port_buffers > 0 || $estimate} {
     if {$estimate} {
         estimate_parasitics -placement
     }
@@ -416,16 +352,9 @@ dict for {name net} $touched {
 }
 
 if {$incremental} {
-    # The top's second round of its release 1.1 trial stopped here at
-    # GRT-0116 after 16 nets (r47). As below, the detailed router resolves
-    # such a spot and its violations are judged after routing.
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental
 } else {
-    # The slice's second round of release 1.1 met one gcell with no
-    # horizontal track left (usage 1, capacity 0, beside a hold buffer) and
-    # stopped at GRT-0116. The detailed router resolves such a spot, and its
-    # violations are judged after routing, so the route goes on.
-    global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -allow_congestion
+    global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 }
 
 # Rerouting only the touched nets stopped at DRT-1231 in the router's third
@@ -433,25 +362,12 @@ if {$incremental} {
 # r20), probably because pin access then sees the wires of other nets.
 # ECO_REROUTE_ALL clears every signal wire first and routes them all again
 # along the guides that global routing keeps, as the first routing did.
-# ECO_KEEP_CLOCK_WIRES keeps the wires of every clock net that the round
-# did not touch: routed again, the slice's leaf clknet_leaf_141 went from
-# 57.5 to 81.2 ps of slew at TT on the same load (r42, r46).
 if {[info exists ::env(ECO_REROUTE_ALL)]} {
-    set keep_clock [expr {[info exists ::env(ECO_KEEP_CLOCK_WIRES)] && $::env(ECO_KEEP_CLOCK_WIRES)}]
-    set kept 0
     foreach net [$block getNets] {
         set wire [$net getWire]
-        if {[$net isSpecial] || $wire eq "NULL"} {
-            continue
+        if {![$net isSpecial] && $wire ne "NULL"} {
+            odb::dbWire_destroy $wire
         }
-        if {$keep_clock && [$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
-            incr kept
-            continue
-        }
-        odb::dbWire_destroy $wire
-    }
-    if {$keep_clock} {
-        utl::info FLW 950 "eco: $kept untouched clock nets keep their wires"
     }
 }
 # With the other nets' wires kept, the router can stop at DRT-1231 on a pin

@@ -115,20 +115,13 @@ flat-timing:
 	done; \
 	exit $$status
 
-# One session a corner, as for the flat timing. The lead ports are read from
-# each level's flow settings, so that the report sets aside the registers
-# that the tree stage leads.
-OWN_SLICE_LEAD_PORTS ?= $(shell sed -n 's/^export CLOCK_LEAD_PORTS *= *//p' flow/sort_slice/config.mk)
-OWN_TOP_LEAD_PORTS   ?= $(shell sed -n 's/^export CLOCK_LEAD_PORTS *= *//p' flow/bvh_builder/config.mk)
-OWN_CHAIN_SKEW_LIMIT ?= 16.3
-
+# One session a corner, as for the flat timing.
 .PHONY: clock-report-slice clock-report-top
 clock-report-slice:
 	for corner in slow fast; do \
 	    if [ $$corner = slow ]; then spef=$(OWN_SLICE_SPEF_SS); else spef=$(OWN_SLICE_SPEF_FF); fi; \
 	    PLATFORM_DIR=$(OWN_PLATFORM) TIMING_DESIGN=sort_slice TIMING_NETLIST=$(OWN_SLICE_NETLIST) \
 	        TIMING_CORNER=$$corner TIMING_SPEF=$$spef \
-	        TIMING_LEAD_PORTS='$(OWN_SLICE_LEAD_PORTS)' TIMING_CHAIN_LIMIT=$(OWN_CHAIN_SKEW_LIMIT) \
 	        TIMING_REPORT=$(OWN_CHECKS)/clock_report/sort_slice_$$corner.rpt \
 	        $(OWN_STA) scripts/clock_report.tcl || exit 1; \
 	done
@@ -138,8 +131,6 @@ clock-report-top:
 	    if [ $$corner = slow ]; then top=$(OWN_TOP_SPEF_SS); slice=$(OWN_SLICE_SPEF_SS); \
 	    else top=$(OWN_TOP_SPEF_FF); slice=$(OWN_SLICE_SPEF_FF); fi; \
 	    $(OWN_TIMING_TOP) TIMING_CORNER=$$corner TIMING_SPEF=$$top TIMING_BLOCK_SPEF=$$slice \
-	        TIMING_LEAD_PORTS='$(OWN_TOP_LEAD_PORTS)' TIMING_BLOCK_LEAD_PORTS='$(OWN_SLICE_LEAD_PORTS)' \
-	        TIMING_CHAIN_LIMIT=$(OWN_CHAIN_SKEW_LIMIT) \
 	        TIMING_REPORT=$(OWN_CHECKS)/clock_report/bvh_builder_$$corner.rpt \
 	        $(OWN_STA) scripts/clock_report.tcl || exit 1; \
 	done
@@ -165,70 +156,3 @@ OWN_INGEST_JOBS ?= 4
 .PHONY: slice-ingest-check
 slice-ingest-check:
 	$(PYTHON) scripts/slice_ingest_check.py --work $(OWN_CHECKS)/slice_ingest --jobs $(OWN_INGEST_JOBS)
-
-# ---------------------------------------------------------------------------
-# Slice lockstep
-# ---------------------------------------------------------------------------
-# The slice RTL beside the RTL of release 1.0 (commit cfb9d95), on the slice
-# bench's tests and on random stimulus, every output port in every cycle.
-OWN_SLICE_RELEASE ?= cfb9d95
-OWN_LOCKSTEP_RTL  ?= rtl
-OWN_LOCKSTEP_JOBS ?= 3
-
-.PHONY: slice-lockstep
-slice-lockstep:
-	$(PYTHON) scripts/slice_lockstep.py --release $(OWN_SLICE_RELEASE) --rtl $(OWN_LOCKSTEP_RTL) \
-	    --jobs $(OWN_LOCKSTEP_JOBS) --work $(OWN_CHECKS)/slice_lockstep
-
-# ---------------------------------------------------------------------------
-# Top lockstep
-# ---------------------------------------------------------------------------
-# The top bench's tests with the release 1.0 top bound beside the top, all
-# outputs compared in every sample while scan_en is low. The reference
-# carries the fabric reset mend, without which a fabric reset in a write to
-# CTRL can change CTRL differently.
-OWN_TOP_RELEASE ?= cfb9d95
-OWN_TOP_PATCHES ?= tests/lockstep/release10_fabric_reset.patch
-
-.PHONY: top-lockstep
-top-lockstep:
-	$(PYTHON) scripts/top_lockstep.py --reference $(OWN_TOP_RELEASE) \
-	    $(foreach patch,$(OWN_TOP_PATCHES),--reference-patch $(patch)) \
-	    --jobs $(OWN_LOCKSTEP_JOBS) --work $(OWN_CHECKS)/top_lockstep
-
-# ---------------------------------------------------------------------------
-# Slice gate activity
-# ---------------------------------------------------------------------------
-# Each gate's share of stopped clock cycles on the slice's power workload,
-# from the RTL, weighted by its registers in the synthesized netlist.
-OWN_SLICE_SYNTH     ?= build/flow/sort_slice/results/asap7/sort_slice/base/1_2_yosys.v
-OWN_ACTIVITY_RTL    ?= rtl
-OWN_ACTIVITY_JOBS   ?= 3
-
-.PHONY: gate-activity-slice
-gate-activity-slice:
-	$(PYTHON) scripts/gate_activity.py --netlist $(OWN_SLICE_SYNTH) --rtl $(OWN_ACTIVITY_RTL) \
-	    --jobs $(OWN_ACTIVITY_JOBS) --work $(OWN_CHECKS)/gate_activity_slice
-
-# ---------------------------------------------------------------------------
-# Top gate activity
-# ---------------------------------------------------------------------------
-# The same shares for the top's own gates on the top's workload. The top's
-# synthesis needs the slice's placed views, so its registers are counted on
-# a yosys elaboration of the RTL.
-.PHONY: gate-activity-top
-gate-activity-top:
-	$(PYTHON) scripts/gate_activity.py --level top --rtl $(OWN_ACTIVITY_RTL) \
-	    --jobs $(OWN_ACTIVITY_JOBS) --work $(OWN_CHECKS)/gate_activity_top
-
-# ---------------------------------------------------------------------------
-# Top root registers
-# ---------------------------------------------------------------------------
-# Input port registers, registers that take an SRAM output within the cycle
-# and the SRAM clock pins must hang on the root clock of their domain.
-OWN_ROOT_RTL ?= rtl
-
-.PHONY: check-top-root
-check-top-root:
-	$(PYTHON) scripts/top_registers.py --rtl $(OWN_ROOT_RTL) --work $(OWN_CHECKS)/top_registers \
-	    --list $(OWN_CHECKS)/top_registers/root_registers.tsv

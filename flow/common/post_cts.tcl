@@ -78,13 +78,7 @@ foreach inst [$block getInsts] {
 # Each pin gets a buffer of its own, fed from the net that feeds the
 # nearest ungated leaf buffer of its old clock. The SRAM is then clocked
 # with the registers around it, and its 25 fF pin stays off the leaf nets,
-# where it had raised the slew to 85 ps at typical. With CLOCK_MACRO_EARLY
-# the SRAM is clocked ahead of its registers, which the fakeram's 50 ps of
-# hold at every input asks for: the buffer is fed from the net that feeds
-# the leaf's driver, through a second buffer in the open core below the
-# pin. That one drives the wire up the gap, which had read 65 ps at typical
-# as the far end of a tap's net, and the buffer beside the pin then drives
-# only the pin's 25 fF, which had read 80 ps at the end of that wire.
+# where it had raised the slew to 85 ps at typical.
 set micron [$block getDbUnitsPerMicron]
 set clock_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set macro_buffers 0
@@ -115,19 +109,6 @@ foreach entry $::detached_clock_pins {
     }
     set feed [$leaf_input getNet]
     set name clkbuf_macro_[incr macro_buffers]
-    if {[info exists ::env(CLOCK_MACRO_EARLY)] && $::env(CLOCK_MACRO_EARLY)} {
-        set above [net_driver $feed]
-        if {$above ne "NULL" && [string match BUF* [[[$above getInst] getMaster] getName]]} {
-            set feed [[[$above getInst] findITerm A] getNet]
-            set mouth_net [odb::dbNet_create $block clknet_macro_feed_$macro_buffers]
-            $mouth_net setSigType CLOCK
-            set mouth [odb::dbInst_create $block $clock_buffer clkbuf_macro_feed_$macro_buffers]
-            [$mouth findITerm A] connect $feed
-            [$mouth findITerm Y] connect $mouth_net
-            trunk_place $mouth $x $y
-            set feed $mouth_net
-        }
-    }
     set net [odb::dbNet_create $block clknet_macro_$macro_buffers]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block $clock_buffer $name]
@@ -148,10 +129,8 @@ foreach entry $::detached_clock_pins {
 # 60 um of wire (61 ps of slew at typical). A buffer beside the pin drives
 # that wire instead. It is added after the tree, which builds nothing behind
 # a net that already has a clock buffer (CTS-0105).
-# A designed trunk has its root beside the pin already (clock_trunk.tcl).
 set die [$block getDieArea]
-set trunk [expr {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)}]
-foreach clock [expr {$trunk ? {} : [all_clocks]}] {
+foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
         set bterm [$block findBTerm [get_full_name $source]]
         if {$bterm eq "NULL"} {
@@ -179,14 +158,10 @@ foreach clock [expr {$trunk ? {} : [all_clocks]}] {
 # Block clock pins
 # ---------------------------------------------------------------------------
 # Each block's clock pin gets a buffer beside it, fed from the net behind
-# the port buffer, and the long wires from the root are then repeated. A
-# designed trunk has fed them already.
+# the port buffer, and the long wires from the root are then repeated.
 set early 0
 foreach entry $::early_clock_pins {
     lassign $entry iterm root
-    if {[$iterm getNet] ne "NULL"} {
-        continue
-    }
     set feed [$block findNet clknet_port_$root]
     if {$feed eq "NULL"} {
         utl::error FLW 935 "post_cts: no port buffer net for $root"
@@ -205,7 +180,7 @@ foreach entry $::early_clock_pins {
 # Long leaf wires are repeated where the tree left them: at the top the
 # leaves behind clock gates spread 55 to 100 um and read 119.2 ps of slew at
 # typical (r15), so CLOCK_MAX_WIRE_LENGTH bounds every clock wire there.
-if {[info exists ::env(CLOCK_MAX_WIRE_LENGTH)] && !$trunk} {
+if {[info exists ::env(CLOCK_MAX_WIRE_LENGTH)]} {
     estimate_parasitics -placement
     repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE_LENGTH)
 } elseif {$early > 0} {
@@ -313,11 +288,6 @@ if {[info exists ::env(CLOCK_GAP_SPLIT)] && $::env(CLOCK_GAP_SPLIT)} {
         set net [lindex $entry 1]
         set driver [net_driver $net]
         set driver_inst [$driver getInst]
-        # A designed tree's upper levels stand below the row and reach into
-        # the gaps from there. Its leaves in the gaps are split as built.
-        if {[regexp {^clkbuf_(trunk|tap|free|port_lead|subtree|middle|gate_leaf)_} [$driver_inst getName]]} {
-            continue
-        }
         set groups [dict create]
         foreach iterm [$net getITerms] {
             if {$iterm eq $driver || ![$iterm isInputSignal]} {
@@ -391,26 +361,9 @@ source $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 report_clock_skew
 
-set here [file dirname [info script]]
-if {[info exists ::env(CLOCK_BUFFER_SIZES)]} {
-    source $here/clock_buffer_size.tcl
-}
-if {[info exists ::env(CLOCK_GATE_SIZES)]} {
-    source $here/clock_gate_size.tcl
-}
-
-# A level with a balance script of its own names it in
-# CLOCK_TRUNK_BALANCE_TCL.
-if {$trunk && [info exists ::env(CLOCK_TRUNK_BALANCE_TCL)]} {
-    source $::env(CLOCK_TRUNK_BALANCE_TCL)
-    report_clock_skew
-} elseif {$trunk && [info exists ::env(CLOCK_BALANCE_WINDOW)]} {
-    source $here/clock_balance.tcl
-    report_clock_skew
-}
-
 # Hardened blocks are then delayed to the top's mean arrival less their own
 # insertion delay, where their feed brings them earlier.
+set here [file dirname [info script]]
 if {[llength $::early_clock_pins] > 0 && [info exists ::env(EARLY_CLOCK_INSERTION)]} {
     source $here/early_clock_balance.tcl
     report_clock_skew
@@ -431,52 +384,8 @@ if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER)} {
 }
 
 # ---------------------------------------------------------------------------
-# Scan output buffers
-# ---------------------------------------------------------------------------
-# The reorder leaves each scan_out port on its new last register's output,
-# beside that register's logic loads. Each such port gets a buffer of its
-# own beside the pin, as sign-off asks of every switching port.
-if {[info exists ::env(SCAN_OUT_BUFFERS)] && $::env(SCAN_OUT_BUFFERS)} {
-    set port_buffer_master [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
-    if {$port_buffer_master eq "NULL"} {
-        utl::error FLW 940 "post_cts: no master $::env(SCAN_OUT_BUFFER)"
-    }
-    set core [$block getCoreArea]
-    set scan_buffers 0
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {[$bterm getIoType] ne "OUTPUT" || ![string match scan_out* [$bterm getName]] || $net eq "NULL"} {
-            continue
-        }
-        set driver [net_driver $net]
-        set loads [expr {[llength [$net getITerms]] - ($driver eq "NULL" ? 0 : 1)}]
-        if {$driver eq "NULL" || ($loads == 0 && [string match BUF* [[[$driver getInst] getMaster] getName]])} {
-            continue
-        }
-        set port_net [odb::dbNet_create $block scan_out_net_[incr scan_buffers]]
-        set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$scan_buffers]
-        $bterm disconnect
-        $bterm connect $port_net
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $port_net
-        lassign [center [$bterm getBBox]] pin_x pin_y
-        set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
-        set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        utl::info FLW 941 "post_cts: [$bterm getName] gets scan_out_buffer_$scan_buffers, its net had $loads other loads"
-    }
-    global_connect
-    estimate_parasitics -placement
-}
-
-# ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
-if {[info exists ::env(SCAN_FLOP_KEEP_SLACK)]} {
-    source $here/scan_flop_keep.tcl
-}
-
 # The platform bars the HB delay cells with every *xp* cell. Without them
 # hold repair at the top used one BUFx2 for every 10 to 15 ps and stopped at
 # its buffer ceiling (RSZ-0060, 11,036 buffers, 9,989 endpoints).

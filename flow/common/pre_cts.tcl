@@ -46,13 +46,3 @@ if {[info exists ::env(EARLY_CLOCK_MACROS)]} {
     }
     utl::info FLW 934 "pre_cts: [llength $::early_clock_pins] block clock pins held off the tree"
 }
-
-# Where a designed tree is asked for, its trunk is built here, before the
-# tree builder runs. A level can name a trunk script of its own.
-if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK)} {
-    if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
-        source $::env(CLOCK_TRUNK_TCL)
-    } else {
-        source [file dirname [info script]]/clock_trunk.tcl
-    }
-}

@@ -349,32 +349,6 @@ proc reorder_leaf {inst} {
     return [expr {$net eq "NULL" ? "" : [$net getName]}]
 }
 
-# Whether a leaf net hangs, through buffers, below a net that matches
-# SCAN_REORDER_LAST_NETS.
-proc reorder_is_last {leaf} {
-    if {![info exists ::env(SCAN_REORDER_LAST_NETS)] || $leaf eq ""} {
-        return 0
-    }
-    set net [[ord::get_db_block] findNet $leaf]
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-        foreach pattern $::env(SCAN_REORDER_LAST_NETS) {
-            if {[string match $pattern [$net getName]]} {
-                return 1
-            }
-        }
-        set driver [reorder_driver $net]
-        if {[lindex $driver 0] ne "iterm"} {
-            return 0
-        }
-        set inst [[lindex $driver 1] getInst]
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-            return 0
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return 0
-}
-
 proc reorder_leaf_changes {order} {
     set changes 0
     for {set i 1} {$i < [llength $order]} {incr i} {
@@ -529,31 +503,23 @@ foreach chain [dict get $description chains] {
         }
         dict set centers $leaf [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
     }
-    # Leaves under the nets of SCAN_REORDER_LAST_NETS are clocked early, so
-    # the register after one of them sees that lead as skew on its scan
-    # input. They are toured after all other leaves, where only the last
-    # one has a successor.
-    set early [lmap leaf [dict keys $centers] {expr {[reorder_is_last $leaf] ? $leaf : [continue]}}]
-    set normal [lmap leaf [dict keys $centers] {expr {[reorder_is_last $leaf] ? [continue] : $leaf}}]
     set tour {}
+    set left [dict keys $centers]
     set here $point
-    foreach left [list $normal $early] {
-        while {[llength $left] > 0} {
-            set best 0
-            set best_distance -1
-            for {set i 0} {$i < [llength $left]} {incr i} {
-                set distance [reorder_distance $here [dict get $centers [lindex $left $i]]]
-                if {$best_distance < 0 || $distance < $best_distance} {
-                    set best $i
-                    set best_distance $distance
-                }
+    while {[llength $left] > 0} {
+        set best 0
+        set best_distance -1
+        for {set i 0} {$i < [llength $left]} {incr i} {
+            set distance [reorder_distance $here [dict get $centers [lindex $left $i]]]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $i
+                set best_distance $distance
             }
-            lappend tour [lindex $left $best]
-            set here [dict get $centers [lindex $left $best]]
-            set left [lreplace $left $best $best]
         }
+        lappend tour [lindex $left $best]
+        set here [dict get $centers [lindex $left $best]]
+        set left [lreplace $left $best $best]
     }
-    set split [llength $normal]
     set places [list $point]
     foreach leaf $tour {
         lappend places [dict get $centers $leaf]
@@ -564,9 +530,6 @@ foreach chain [dict get $description chains] {
         set improved 0
         for {set i 1} {$i < $count} {incr i} {
             for {set j [expr {$i + 1}]} {$j <= $count} {incr j} {
-                if {$i <= $split && $j > $split} {
-                    continue
-                }
                 set a [lindex $places [expr {$i - 1}]]
                 set b [lindex $places $i]
                 set c [lindex $places $j]

@@ -39,13 +39,9 @@ foreach lib [[ord::get_db] getLibs] {
 }
 
 # A twin has the same clock edge, Vt and the nearest drive at or above.
-# SCAN_FLOP_VT (L or R) gives every twin that Vt instead.
 proc scan_twin {flop scan_masters} {
     if {![regexp {^DFF([HL])QNx(\d+)_(\w+)$} [$flop getName] -> edge drive flavour]} {
         return NULL
-    }
-    if {[info exists ::env(SCAN_FLOP_VT)]} {
-        regsub {_[A-Z]+$} $flavour _$::env(SCAN_FLOP_VT) flavour
     }
     set best NULL
     set best_drive 0

@@ -13,12 +13,9 @@ import odb
 UTILIZATION  = 0.54   # (standard cells + SRAMs) over the core
 
 # The outline is frozen from the routed slice of the frozen RTL: standard
-# cells after the clock tree, hold repair and routing, taps included.
-# Release 1.0 took the routed slice after the state-table rewrite
-# (3,407.6 um2, r15). Release 1.1's trial through both ECO rounds on that
-# outline routed 3,308.0 um2 of cells, 52.97% of its core, outside the 53
-# to 55% window, so the outline is derived again from that figure (r48).
-ROUTED_CELL_AREA = 3308.0   # um2
+# cells after the clock tree, hold repair and routing, taps included. The
+# figure is that of the routed slice after the state-table rewrite (r15).
+ROUTED_CELL_AREA = 3407.6   # um2
 PLAN_SIDE_UM = 112.0  # the plan's first estimate, printed for comparison
 MARGIN_ROWS  = 4      # die edge to core edge, for the pins and the grid ends
 CHANNEL      = 0.40   # share of the free width in each pin channel

@@ -79,9 +79,6 @@ module slice_control #(
     assign hist_clear     = cfg_load;
     assign running        = (phase == RUN);
 
-    // The key count, last record, read pointer and stall count load data
-    // values and keep hold multiplexers on the root clock. Behind a gate that
-    // scan_en opens they would load in functional mode, where they must hold.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             key_count <= '0;

@@ -54,6 +54,7 @@ module slice_memory_access (
 
     logic [1:0] request_stage;
     logic [1:0] read_stage;
+    logic       capture_clk;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -67,12 +68,15 @@ module slice_memory_access (
         end
     end
 
-    // SRAM read data is captured on the root clock, because the SRAM clock
-    // joins are built on ungated leaves. The group keeps its hold multiplexer,
-    // which scan_en opens as the gate of release 1.0 did.
-    always_ff @(posedge clk) begin
-        if (read_stage[1] || scan_en)
-            mem_rdata <= memory_read_data;
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (read_stage[1]),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+        mem_rdata <= memory_read_data;
     end
 
 endmodule

@@ -38,15 +38,30 @@ module slice_offset_update #(
     logic [BUCKETS-1:0][8:0] offset;
     logic [BUCKETS-1:0][8:0] offset_shifted;
     logic [BUCKETS-1:0][8:0] offset_plus_one;
+    logic [BUCKETS-1:0][8:0] offset_next;
     logic                    advance;
-    logic                    step;
     logic                    offset_enable;
     logic                    offset_clk;
 
     assign advance        = ~stall;
-    assign step           = advance & in_valid;
-    assign offset_enable  = load | step;
+    assign offset_enable  = load | (advance & in_valid);
     assign offset_shifted = {load_offsets, offset[BUCKETS-1:GROUP]};
+
+    // Offsets wrap at 512: a bucket's offset only reaches 512 after its last
+    // record, so nine bits give every destination exactly.
+    always_comb begin
+        for (int b = 0; b < BUCKETS; b++) begin
+            offset_plus_one[b] = offset[b] + 9'd1;
+            if (load)
+                offset_next[b] = offset_shifted[b];
+            else if (in_select0[b] && in_select1[b])
+                offset_next[b] = offset[b] + 9'd2;
+            else if (in_select0[b] || in_select1[b])
+                offset_next[b] = offset_plus_one[b];
+            else
+                offset_next[b] = offset[b];
+        end
+    end
 
     clock_gate u_offset_gate (
         .clk         (clk),
@@ -55,37 +70,8 @@ module slice_offset_update #(
         .gated_clk   (offset_clk)
     );
 
-    // Offsets wrap at 512: a bucket's offset only reaches 512 after its last
-    // record, so nine bits give every destination exactly. Each bucket's gate
-    // hangs off the offset gate in place of a leaf buffer, so a pair clocks
-    // only the one or two buckets that it selects. A step adds the bucket's
-    // selects rather than a constant, so that a bucket opened by scan_en
-    // with neither select keeps its offset as behind a hold multiplexer.
-    for (genvar b = 0; b < BUCKETS; b++) begin : g_bucket
-        logic [1:0] selects;
-        logic       bucket_load;
-        logic       bucket_clk;
-        logic [8:0] offset_q;
-
-        assign offset_plus_one[b] = offset_q + 9'd1;
-        assign selects            = {in_select0[b] & in_select1[b], in_select0[b] ^ in_select1[b]};
-        assign bucket_load        = load | (step & (in_select0[b] | in_select1[b]));
-
-        clock_gate u_bucket_gate (
-            .clk         (offset_clk),
-            .enable      (bucket_load),
-            .test_enable (scan_en),
-            .gated_clk   (bucket_clk)
-        );
-
-        always_ff @(posedge bucket_clk) begin
-            if (load)
-                offset_q <= offset_shifted[b];
-            else
-                offset_q <= offset_q + 9'(selects);
-        end
-
-        assign offset[b] = offset_q;
+    always_ff @(posedge offset_clk) begin
+        offset <= offset_next;
     end
 
     // -----------------------------------------------------------------------

@@ -62,16 +62,19 @@ module slice_read_queue (
     logic [ENTRY-1:0] entry [DEPTH];
     logic [ENTRY-1:0] head;
 
-    // The records are SRAM read data and stay on the root clock, because the
-    // SRAM clock joins are built on ungated leaves. The three flags beside
-    // them are too few for a gate, whose clock pin loads the tree more than
-    // theirs. scan_en opens the hold as the gate of release 1.0 did.
     for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+        logic             entry_clk;
         logic [ENTRY-1:0] entry_q;
 
-        always_ff @(posedge clk) begin
-            if ((push && write_pointer[e]) || scan_en)
-                entry_q <= {push_last, push_valid1, push_valid0, push_record1, push_record0};
+        clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (push & write_pointer[e]),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entry_q <= {push_last, push_valid1, push_valid0, push_record1, push_record0};
         end
 
         assign entry[e] = entry_q;

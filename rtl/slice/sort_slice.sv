@@ -407,6 +407,7 @@ module sort_slice #(
     // -----------------------------------------------------------------------
 
     logic [40:0] run_record;
+    logic        run_clk;
 
     // A run read touches one bank, and the other bank's read data is zero.
     assign run_record = read_data[0] | read_data[1];
@@ -418,14 +419,16 @@ module sort_slice #(
             run_valid <= run_take;
     end
 
-    // SRAM read data is captured on the root clock, because the SRAM clock
-    // joins are built on ungated leaves. The group keeps its hold multiplexer,
-    // which scan_en opens as the gate of release 1.0 did.
-    always_ff @(posedge clk) begin
-        if (run_take || scan_en) begin
-            run_key   <= run_record[29:0];
-            run_index <= run_record[40:30];
-        end
+    clock_gate u_run_gate (
+        .clk         (clk),
+        .enable      (run_take),
+        .test_enable (scan_en),
+        .gated_clk   (run_clk)
+    );
+
+    always_ff @(posedge run_clk) begin
+        run_key   <= run_record[29:0];
+        run_index <= run_record[40:30];
     end
 
 endmodule

@@ -44,7 +44,9 @@ module ahb_regfile (
     logic   core_access;
     logic   access_error;
     logic   read_load;
+    logic   write_load;
     logic   read_clk;
+    logic   write_clk;
     logic   start;
     logic   core_running;
     logic   take;
@@ -96,14 +98,18 @@ module ahb_regfile (
     // Write data
     // ---------------------------------------------------------------------------
 
-    // The write data is taken from the pins and stays on the root clock, so
-    // that the clock tree can lead it as an input port register. scan_en
-    // loads it as the gate of release 1.0 did. It has no reset, for the same
-    // reason as the request fields.
-    always_ff @(posedge fab_clk) begin
-        if ((fab_rst_n && start && reg_write) || scan_en) begin
-            reg_wdata <= ahb_hwdata;
-        end
+    // The write data has no reset, for the same reason as the request fields.
+    assign write_load = fab_rst_n && start && reg_write;
+
+    clock_gate u_write_gate (
+        .clk         (fab_clk),
+        .enable      (write_load),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        reg_wdata <= ahb_hwdata;
     end
 
     // ---------------------------------------------------------------------------

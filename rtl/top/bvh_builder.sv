@@ -398,7 +398,6 @@ module bvh_builder (
     split_level u_split_level (
         .core_clk     (core_clk),
         .core_rst_n   (unit_rst_n[RESET_SPLIT]),
-        .scan_en      (scan_en),
         .freeze       (freeze),
         .record_valid (record_valid),
         .record_key   (record_key),
@@ -500,7 +499,6 @@ module bvh_builder (
     memory_access u_memory_access (
         .core_clk        (core_clk),
         .core_rst_n      (unit_rst_n[RESET_MEMORY]),
-        .scan_en         (scan_en),
         .mem_req         (mem_req),
         .mem_write       (mem_write),
         .mem_macro       (mem_macro),

@@ -39,17 +39,20 @@ module emitter (
     logic         queue_take;
     logic         queue_ready;
 
-    // The entries hold SRAM read data and stay on the root clock, because the
-    // SRAM clock joins are built on ungated leaves. The six tag bits beside
-    // them are too few for a gate of their own. scan_en loads them as the
-    // gates of release 1.0 did, so that the RTL behaves as before while it
-    // is high.
     for (genvar e = 0; e < 4; e++) begin : g_queue
+        logic entry_clk;
+
+        clock_gate u_gate (
+            .clk         (core_clk),
+            .enable      (entry_valid & queue_write[e]),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
         logic [132:0] stored;
 
-        always_ff @(posedge core_clk) begin
-            if ((entry_valid && queue_write[e]) || scan_en)
-                stored <= {entry_tag, entry_data};
+        always_ff @(posedge entry_clk) begin
+            stored <= {entry_tag, entry_data};
         end
 
         assign queue_entry[e] = stored;
@@ -257,23 +260,15 @@ module emitter (
         endcase
     end
 
-    // Gated banks open on reset too, because their reset is synchronous.
-    logic         index_clk;
-
-    clock_gate u_index_gate (
-        .clk         (core_clk),
-        .enable      (current_valid | !core_rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (index_clk)
-    );
-
-    always_ff @(posedge index_clk) begin
-        if (!core_rst_n)
+    always_ff @(posedge core_clk) begin
+        if (!core_rst_n) begin
             node_index <= '0;
-        else if (record_done && current_last)
-            node_index <= '0;
-        else
-            node_index <= node_index + {9'd0, closes};
+        end else if (current_valid) begin
+            if (record_done && current_last)
+                node_index <= '0;
+            else
+                node_index <= node_index + {9'd0, closes};
+        end
     end
 
     // ---------------------------------------------------------------------------
@@ -292,9 +287,6 @@ module emitter (
     assign shift[3] = push ? (closes == 2'd3) : (closes == 2'd2);
     assign shift[4] = !push & (closes == 2'd3);
 
-    // Below the top, shift[1] leaves every entry in place. It is the hold of
-    // those entries, so their next values leave it out and their gates close
-    // on it.
     always_comb begin
         occupied_next[0] = push | occupied[4'(closes)];
         level_next[0]    = push ? current_level : level[4'(closes)];
@@ -302,7 +294,7 @@ module emitter (
             occupied_next[d] = 1'b0;
             level_next[d]    = '0;
             for (int k = 0; k < 5; k++) begin
-                if (k != 1 && d + k - 1 < 16) begin
+                if (d + k - 1 < 16) begin
                     occupied_next[d] = occupied_next[d] | (shift[k] & occupied[d + k - 1]);
                     level_next[d]    = level_next[d] | (level[d + k - 1] & {5{shift[k]}});
                 end
@@ -310,52 +302,16 @@ module emitter (
         end
     end
 
-    logic         occupied_top;
-    logic [15:1]  occupied_below;
-    logic [4:0]   level_top;
-    logic         occupied_clk;
-    logic         level_clk;
-
     always_ff @(posedge core_clk) begin
         if (!core_rst_n)
-            occupied_top <= 1'b0;
+            occupied <= '0;
         else
-            occupied_top <= occupied_next[0];
-        level_top <= level_next[0];
-    end
+            occupied <= occupied_next;
 
-    clock_gate u_occupied_gate (
-        .clk         (core_clk),
-        .enable      (!shift[1] | !core_rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (occupied_clk)
-    );
-
-    always_ff @(posedge occupied_clk) begin
-        if (!core_rst_n)
-            occupied_below <= '0;
-        else
-            occupied_below <= occupied_next[15:1];
-    end
-
-    assign occupied = {occupied_below, occupied_top};
-    assign level[0] = level_top;
-
-    clock_gate u_level_gate (
-        .clk         (core_clk),
-        .enable      (!shift[1]),
-        .test_enable (scan_en),
-        .gated_clk   (level_clk)
-    );
-
-    for (genvar d = 1; d < 16; d++) begin : g_level
-        logic [4:0] stored;
-
-        always_ff @(posedge level_clk) begin
-            stored <= level_next[d];
+        // Per entry, because Icarus rejects a whole-array assignment here
+        for (int depth = 0; depth < 16; depth++) begin
+            level[depth] <= level_next[depth];
         end
-
-        assign level[d] = stored;
     end
 
     // Top registers

@@ -91,25 +91,12 @@ module ingest_deal (
     logic         accept;
     logic         reject;
 
-    logic         header_clk;
-
-    clock_gate u_header_gate (
-        .clk         (core_clk),
-        .enable      (header_taken),
-        .test_enable (scan_en),
-        .gated_clk   (header_clk)
-    );
-
-    always_ff @(posedge header_clk) begin
-        header_min <= beat_data[47:0];
-        header_max <= beat_data[95:48];
-    end
-
-    // The count keeps its hold mux. It is read until the batch's last node,
-    // and a gate opened by scan_en would reload it from the pins.
     always_ff @(posedge core_clk) begin
-        if (header_taken)
+        if (state == HEADER && take && beat_first) begin
+            header_min   <= beat_data[47:0];
+            header_max   <= beat_data[95:48];
             header_count <= beat_data[107:96];
+        end
     end
 
     assign extent_x   = {1'b0, header_max[15:0]}  - {1'b0, header_min[15:0]};
@@ -134,8 +121,6 @@ module ingest_deal (
     logic [4:0]   step_count;
     logic         step;
     logic         scale_done;
-    logic         start_clk;
-    logic         step_clk;
     logic [15:0]  scale_x;
     logic [15:0]  scale_y;
     logic [15:0]  scale_z;
@@ -143,49 +128,35 @@ module ingest_deal (
     assign step       = (state == SCALE) & !step_count[4];
     assign scale_done = (state == SCALE) & step_count[4];
 
-    clock_gate u_start_gate (
-        .clk         (core_clk),
-        .enable      (accept),
-        .test_enable (scan_en),
-        .gated_clk   (start_clk)
-    );
-
-    clock_gate u_step_gate (
-        .clk         (core_clk),
-        .enable      (accept | step),
-        .test_enable (scan_en),
-        .gated_clk   (step_clk)
-    );
-
-    always_ff @(posedge step_clk) begin
+    always_ff @(posedge core_clk) begin
         if (accept)
             step_count <= '0;
-        else
+        else if (step)
             step_count <= step_count + 5'd1;
     end
 
     scale_divider u_divider_x (
-        .start_clk (start_clk),
-        .step_clk  (step_clk),
-        .start     (accept),
-        .extent    (extent_x[15:0]),
-        .scale     (scale_x)
+        .core_clk (core_clk),
+        .start    (accept),
+        .step     (step),
+        .extent   (extent_x[15:0]),
+        .scale    (scale_x)
     );
 
     scale_divider u_divider_y (
-        .start_clk (start_clk),
-        .step_clk  (step_clk),
-        .start     (accept),
-        .extent    (extent_y[15:0]),
-        .scale     (scale_y)
+        .core_clk (core_clk),
+        .start    (accept),
+        .step     (step),
+        .extent   (extent_y[15:0]),
+        .scale    (scale_y)
     );
 
     scale_divider u_divider_z (
-        .start_clk (start_clk),
-        .step_clk  (step_clk),
-        .start     (accept),
-        .extent    (extent_z[15:0]),
-        .scale     (scale_z)
+        .core_clk (core_clk),
+        .start    (accept),
+        .step     (step),
+        .extent   (extent_z[15:0]),
+        .scale    (scale_z)
     );
 
     // ---------------------------------------------------------------------------
@@ -349,27 +320,13 @@ module ingest_deal (
     // Records per slice
     // ---------------------------------------------------------------------------
 
-    // The count adds its select rather than one, so a gate opened by scan_en
-    // loads the same count and the merge still gets the right run lengths.
-    for (genvar s = 0; s < 4; s++) begin : g_count
-        logic       count_clk;
-        logic [9:0] count;
-
-        clock_gate u_gate (
-            .clk         (core_clk),
-            .enable      (accept | chunk_select[s]),
-            .test_enable (scan_en),
-            .gated_clk   (count_clk)
-        );
-
-        always_ff @(posedge count_clk) begin
+    always_ff @(posedge core_clk) begin
+        for (int s = 0; s < 4; s++) begin
             if (accept)
-                count <= '0;
-            else
-                count <= count + {9'd0, chunk_select[s]};
+                slice_count[10*s +: 10] <= '0;
+            else if (chunk_select[s])
+                slice_count[10*s +: 10] <= slice_count[10*s +: 10] + 10'd1;
         end
-
-        assign slice_count[10*s +: 10] = count;
     end
 
     // ---------------------------------------------------------------------------

@@ -4,7 +4,6 @@
 module memory_access (
     input  logic         core_clk,
     input  logic         core_rst_n,
-    input  logic         scan_en,
 
     input  logic         mem_req,
     input  logic         mem_write,
@@ -68,8 +67,6 @@ module memory_access (
     logic [3:0]   slice_ack;
     logic [63:0]  slice_rdata;
 
-    logic         request_clk;
-
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
             slice_mem_req <= '0;
@@ -79,20 +76,12 @@ module memory_access (
             slice_mem_req[mem_macro[3:2]] <= to_slice;
             slice_ack     <= slice_mem_ack;
         end
-    end
-
-    clock_gate u_request_gate (
-        .clk         (core_clk),
-        .enable      (to_slice),
-        .test_enable (scan_en),
-        .gated_clk   (request_clk)
-    );
-
-    always_ff @(posedge request_clk) begin
-        slice_mem_we    <= mem_write;
-        slice_mem_sel   <= mem_macro[1:0];
-        slice_mem_addr  <= mem_row;
-        slice_mem_wdata <= mem_wdata[63:0];
+        if (to_slice) begin
+            slice_mem_we    <= mem_write;
+            slice_mem_sel   <= mem_macro[1:0];
+            slice_mem_addr  <= mem_row;
+            slice_mem_wdata <= mem_wdata[63:0];
+        end
     end
 
     always_ff @(posedge core_clk) begin

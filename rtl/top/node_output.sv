@@ -85,16 +85,20 @@ module node_output (
                           | (write_ring[(p + 10) % 12] & (queue_writes == 2'd3));
     end
 
-    // Every slot can take a landed SRAM read, so the slots stay on the root
-    // clock, because the SRAM clock joins are built on ungated leaves. scan_en
-    // loads them as the gates of release 1.0 did, so that the RTL behaves
-    // as before while it is high.
     for (genvar p = 0; p < 12; p++) begin : g_slot
+        logic slot_clk;
+
+        clock_gate u_gate (
+            .clk         (core_clk),
+            .enable      (slot_write[p]),
+            .test_enable (scan_en),
+            .gated_clk   (slot_clk)
+        );
+
         logic [255:0] stored;
 
-        always_ff @(posedge core_clk) begin
-            if (slot_write[p] || scan_en)
-                stored <= bank_data[p % 3];
+        always_ff @(posedge slot_clk) begin
+            stored <= bank_data[p % 3];
         end
 
         assign slot[p] = stored;
@@ -110,50 +114,22 @@ module node_output (
     // reaches the link and skid registers below.
     assign pop = (queue_count != 4'd0) & !skid_valid;
 
-    logic         write_clk;
-    logic         read_clk;
-
     always_ff @(posedge core_clk) begin
-        if (!core_rst_n)
-            queue_count <= '0;
-        else
-            queue_count <= queue_count_next[close_count];
-    end
-
-    // Gated rings open on reset too, because their reset is synchronous. With
-    // no write and no pop, gates opened by scan_en move both rings by one, so
-    // an empty queue stays empty.
-    clock_gate u_write_gate (
-        .clk         (core_clk),
-        .enable      ((queue_writes != 2'd0) | !core_rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (write_clk)
-    );
-
-    always_ff @(posedge write_clk) begin
         if (!core_rst_n) begin
-            write_ring <= 12'd1;
+            write_ring  <= 12'd1;
+            read_ring   <= 12'd1;
+            queue_count <= '0;
         end else begin
             case (queue_writes)
+                2'd1:    write_ring <= {write_ring[10:0], write_ring[11]};
                 2'd2:    write_ring <= {write_ring[9:0], write_ring[11:10]};
                 2'd3:    write_ring <= {write_ring[8:0], write_ring[11:9]};
-                default: write_ring <= {write_ring[10:0], write_ring[11]};
+                default: write_ring <= write_ring;
             endcase
+            if (pop)
+                read_ring <= {read_ring[10:0], read_ring[11]};
+            queue_count <= queue_count_next[close_count];
         end
-    end
-
-    clock_gate u_read_gate (
-        .clk         (core_clk),
-        .enable      (pop | !core_rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (read_clk)
-    );
-
-    always_ff @(posedge read_clk) begin
-        if (!core_rst_n)
-            read_ring <= 12'd1;
-        else
-            read_ring <= {read_ring[10:0], read_ring[11]};
     end
 
     // ---------------------------------------------------------------------------
@@ -192,6 +168,7 @@ module node_output (
             skid_valid <= 1'b0;
             node_first <= 1'b0;
             node_last  <= 1'b0;
+            link_index <= '0;
             event_node <= 1'b0;
             event_last <= 1'b0;
         end else begin
@@ -201,20 +178,11 @@ module node_output (
                 node_first <= skid_valid ? skid_first : pop_first;
                 node_last  <= skid_valid ? skid_last : pop_last;
             end
+            if (pop)
+                link_index <= (link_index == link_final) ? 11'd0 : link_index + 11'd1;
             event_node <= node_valid & node_ready;
             event_last <= node_valid & node_ready & node_last;
         end
-    end
-
-    // The index shares the read ring's gate. It adds pop rather than one, so a
-    // gate opened by scan_en leaves the first and last flags in place.
-    always_ff @(posedge read_clk) begin
-        if (!core_rst_n)
-            link_index <= '0;
-        else if (pop && link_index == link_final)
-            link_index <= '0;
-        else
-            link_index <= link_index + {10'd0, pop};
     end
 
     clock_gate u_skid_gate (

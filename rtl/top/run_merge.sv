@@ -199,7 +199,6 @@ module run_merge (
     // ---------------------------------------------------------------------------
 
     logic [40:0]  winner_record;
-    logic         record_clk;
 
     always_comb begin
         winner_record = '0;
@@ -213,19 +212,11 @@ module run_merge (
         end else if (!freeze) begin
             record_valid <= pick;
         end
-    end
-
-    clock_gate u_record_gate (
-        .clk         (core_clk),
-        .enable      (!freeze),
-        .test_enable (scan_en),
-        .gated_clk   (record_clk)
-    );
-
-    always_ff @(posedge record_clk) begin
-        record_key   <= winner_record[29:0];
-        record_index <= winner_record[40:30];
-        record_last  <= (batch_left == 12'd1);
+        if (!freeze) begin
+            record_key   <= winner_record[29:0];
+            record_index <= winner_record[40:30];
+            record_last  <= (batch_left == 12'd1);
+        end
     end
 
 endmodule

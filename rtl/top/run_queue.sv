@@ -23,43 +23,19 @@ module run_queue (
     logic [7:0]  write_pointer;
     logic [7:0]  read_pointer;
     logic [7:0]  second_pointer;
-    logic        write_clk;
-    logic        read_clk;
 
     always_ff @(posedge core_clk) begin
-        if (!core_rst_n)
-            count <= '0;
-        else
-            count <= count + {3'd0, push} - {3'd0, pop};
-    end
-
-    // Gated pointers open on reset too, because their reset is synchronous.
-    clock_gate u_write_gate (
-        .clk         (core_clk),
-        .enable      (push | !core_rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (write_clk)
-    );
-
-    always_ff @(posedge write_clk) begin
-        if (!core_rst_n)
+        if (!core_rst_n) begin
             write_pointer <= 8'd1;
-        else
-            write_pointer <= {write_pointer[6:0], write_pointer[7]};
-    end
-
-    clock_gate u_read_gate (
-        .clk         (core_clk),
-        .enable      (pop | !core_rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (read_clk)
-    );
-
-    always_ff @(posedge read_clk) begin
-        if (!core_rst_n)
-            read_pointer <= 8'd1;
-        else
-            read_pointer <= {read_pointer[6:0], read_pointer[7]};
+            read_pointer  <= 8'd1;
+            count         <= '0;
+        end else begin
+            if (push)
+                write_pointer <= {write_pointer[6:0], write_pointer[7]};
+            if (pop)
+                read_pointer <= {read_pointer[6:0], read_pointer[7]};
+            count <= count + {3'd0, push} - {3'd0, pop};
+        end
     end
 
     assign second_pointer = {read_pointer[6:0], read_pointer[7]};

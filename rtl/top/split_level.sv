@@ -4,7 +4,6 @@
 module split_level (
     input  logic        core_clk,
     input  logic        core_rst_n,
-    input  logic        scan_en,
 
     input  logic        freeze,
     input  logic        record_valid,
@@ -30,7 +29,6 @@ module split_level (
     logic [29:0] hold_key;
     logic [10:0] hold_index;
     logic        hold_last;
-    logic        hold_clk;
 
     always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -41,19 +39,11 @@ module split_level (
             else if (hold_last)
                 hold_valid <= 1'b0;
         end
-    end
-
-    clock_gate u_hold_gate (
-        .clk         (core_clk),
-        .enable      (!freeze & record_valid),
-        .test_enable (scan_en),
-        .gated_clk   (hold_clk)
-    );
-
-    always_ff @(posedge hold_clk) begin
-        hold_key   <= record_key;
-        hold_index <= record_index;
-        hold_last  <= record_last;
+        if (!freeze && record_valid) begin
+            hold_key   <= record_key;
+            hold_index <= record_index;
+            hold_last  <= record_last;
+        end
     end
 
     // ---------------------------------------------------------------------------

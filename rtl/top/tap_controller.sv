@@ -47,10 +47,6 @@ module tap_controller (
     logic [33:0] data_shift;
     logic [33:0] data_capture;
     logic [33:0] data_next;
-    logic [33:0] shift_next;
-    logic        shift_load;
-    logic [2:0]  shift_entry;
-    logic [30:0] shift_body;
     logic        address_entry;
     logic        bypass_entry;
     logic [15:0] address;
@@ -64,7 +60,6 @@ module tap_controller (
     logic        cancel;
     logic        reset_report;
     logic        shift_clk;
-    logic        address_clk;
     logic        request_clk;
     logic        read_clk;
 
@@ -130,37 +125,22 @@ module tap_controller (
     assign bypass_entry  = (select_data || select_address) ? data_shift[1] : tp_tdi;
     assign data_next     = {tp_tdi, data_shift[33:17], address_entry, data_shift[15:2], bypass_entry};
 
-    assign shift_load = capture_dr || shift_dr;
-    assign shift_next = capture_dr ? data_capture : data_next;
-
-    // The three bits that take tp_tdi stay on the root clock, so that the
-    // clock tree can lead them as input port registers. scan_en loads them as
-    // the gate of release 1.0 did.
-    always_ff @(posedge tck) begin
-        if (!tck_rst_n) begin
-            shift_entry <= 3'd0;
-        end else if (shift_load || scan_en) begin
-            shift_entry <= {shift_next[33], shift_next[15], shift_next[0]};
-        end
-    end
-
-    // The gate opens on reset too, because the reset is synchronous.
     clock_gate u_shift_gate (
         .clk         (tck),
-        .enable      (shift_load || !tck_rst_n),
+        .enable      (capture_dr || shift_dr || !tck_rst_n),
         .test_enable (scan_en),
         .gated_clk   (shift_clk)
     );
 
     always_ff @(posedge shift_clk) begin
         if (!tck_rst_n) begin
-            shift_body <= 31'd0;
+            data_shift <= 34'd0;
+        end else if (capture_dr) begin
+            data_shift <= data_capture;
         end else begin
-            shift_body <= {shift_next[32:16], shift_next[14:1]};
+            data_shift <= data_next;
         end
     end
-
-    assign data_shift = {shift_entry[2], shift_body[30:14], shift_entry[1], shift_body[13:0], shift_entry[0]};
 
     always_ff @(negedge tck) begin
         if (!tck_rst_n) begin
@@ -178,17 +158,10 @@ module tap_controller (
     // Address register
     // ---------------------------------------------------------------------------
 
-    clock_gate u_address_gate (
-        .clk         (tck),
-        .enable      ((update_dr && select_address) || !tck_rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (address_clk)
-    );
-
-    always_ff @(posedge address_clk) begin
+    always_ff @(posedge tck) begin
         if (!tck_rst_n) begin
             address <= 16'd0;
-        end else begin
+        end else if (update_dr && select_address) begin
             address <= data_shift[15:0];
         end
     end

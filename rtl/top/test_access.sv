@@ -54,6 +54,8 @@ module test_access (
     logic [31:0] lane_data;
     logic [31:0] lane_terms [8];
     logic        capture_clk;
+    logic        word_clk;
+    logic        rdata_clk;
 
     // ---------------------------------------------------------------------------
     // TCK handshake
@@ -190,22 +192,32 @@ module test_access (
     assign lane_data = lane_terms[0] | lane_terms[1] | lane_terms[2] | lane_terms[3] |
                        lane_terms[4] | lane_terms[5] | lane_terms[6] | lane_terms[7];
 
-    // The read lane and the merged word take SRAM read data and stay on the
-    // root clock, because the SRAM clock joins are built on ungated leaves.
-    // scan_en loads them as the gates of release 1.0 did, so that the RTL
-    // behaves as before while it is high.
-    always_ff @(posedge core_clk) begin
+    clock_gate u_rdata_gate (
+        .clk         (core_clk),
+        .enable      (read_done || skip || !core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (rdata_clk)
+    );
+
+    always_ff @(posedge rdata_clk) begin
         if (!core_rst_n || skip) begin
             test_rdata <= 32'd0;
-        end else if (read_done || scan_en) begin
+        end else begin
             test_rdata <= lane_data;
         end
     end
 
-    always_ff @(posedge core_clk) begin
+    clock_gate u_word_gate (
+        .clk         (core_clk),
+        .enable      ((read_done && request_write) || !core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
         if (!core_rst_n) begin
             mem_wdata <= 256'd0;
-        end else if ((read_done && request_write) || scan_en) begin
+        end else begin
             for (int k = 0; k < 8; k++) begin
                 if (lane_select[k]) begin
                     mem_wdata[32 * k +: 32] <= request_wdata;
