@@ -11,9 +11,7 @@ boundary and the corners, the clock and power plans, and the design's own
 hazards. A second reading of the plan and the requirements added R11 to R14.
 The plan's revisions at RTL freeze were reviewed once more against the
 limits and the specification's timing, floorplan and power sections, which
-added R15 to R18, and closure and its probes added R19 and R20. The plan for release 1.1
-(clock gates and designed clock trees) was read against the requirements
-and the release 1.0 design, which added G1 to G5. Each finding
+added R15 to R18, and closure and its probes added R19 and R20. Each finding
 below was shown by a failing case. R1 to R14
 changed the plan before the RTL was written, and R15 to R18 changed it at
 RTL freeze. The last column names the test or run that covers the finding,
@@ -79,9 +77,9 @@ The table lists every finding with its severity and fix.
        update.
      - high
      - Each reset is synchronized into the other domains, four-phase
-       handshakes clear on both sides when either side is in reset, a
-       request's fields are left unchanged by the requesting side's reset,
-       and ports refuse while the far side is in reset.
+       handshakes clear on both sides when either side is in reset, the
+       fabric register file's request fields are left unchanged by the
+       fabric reset, and ports refuse while the far side is in reset.
      - ``bvh_builder_tb:resets`` (each reset alone, in every cycle of a
        crossing, and an access in the first cycle after it) and
        ``make reset-race`` (timed, a fabric reset 400 ps after a register
@@ -245,75 +243,3 @@ The table lists every finding with its severity and fix.
        the RTL with a monitor on every slice's ports, and fails if a
        ``cfg_load`` comes in a cycle with ``in_valid`` high or between the
        slice's previous ``cfg_load`` and its ``cfg_sort`` (r30)
-   * - G1
-     - Gating a slice unit by its batch phase stops loads made outside
-       that phase. The histogram counts the first digit during ingest and
-       is cleared on ``cfg_load`` while the slice is idle, and the
-       quantizer loads origin and scale on ``cfg_load``. Gated to the
-       passes or to ingest, pass 0 reads zero offsets and the batch keeps
-       the previous origin.
-     - high
-     - Each gate's enable is the condition under which its registers
-       load, from ``cfg_load`` on. The specification lists every gate, its
-       enable and its registers (Section 11.7).
-     - ``sort_slice_tb`` as released; ``make slice-lockstep`` against
-       release 1.0, with ``scan_en`` raised in functional mode as well
-       (r39); ``bvh_builder_tb``'s scan capture run, which failed on the
-       first gated slice (r36) and passes with every gated register
-       holding while its enable is low (r39); the gate-level workload on
-       release 1.1 netlists has not run yet
-   * - G2
-     - Gating a top unit by the merge phase stops the drain and test
-       access. After the last merged record the node output can still hold
-       78 nodes, and gated off, ``node_last`` never leaves. The SRAM
-       request registers also serve test-port access while the builder is
-       idle (R8).
-     - high
-     - Enables follow the loads: the node output runs while it holds
-       nodes, and the SRAM request registers load on a test request too.
-     - ``bvh_builder_tb`` as released, the back-pressure and test-port
-       tests among its twelve; ``make top-lockstep`` against release 1.0's
-       RTL (r35)
-   * - G3
-     - Synchronous resets do not reach registers behind a closed gate. In
-       reset the phase flags go idle and close the gates, so valid bits and
-       counts keep their power-up values and ``node_valid`` can rise after
-       reset.
-     - high
-     - Every gate over registers with a reset value has its enable forced
-       on while its unit's synchronous reset is asserted. The other gated
-       registers have no reset (Section 11.7).
-     - ``make reset-x-slice`` and ``make reset-x-top``; both lockstep
-       checks include resets; the gate-level workload from random and
-       four-state starts has not run on release 1.1 netlists yet. The slice
-       reset check does not see a missing force, since Icarus takes the
-       gate's unknown-to-high output as an edge; the lockstep does (r35)
-   * - G4
-     - A 480 ps insertion target at the top contradicts the floorplan.
-       Slice 0's clock pin is at least 331 um from the top's clock pin, and
-       at the 1.06 ps/um of run r23 it is clocked at about 350 ps, so with a
-       230 ps slice the top's mean is about 580 ps.
-     - high
-     - The top's target is at most 560 ps, and the specification derives
-       it from the farthest slice pin's trunk at its measured delay per
-       micron plus the slice's insertion delay.
-     - the top's clock report (``make clock-report-top``); the top's tree on
-       release 1.0's placement reads 437.7 ps against the 425.2 ps that
-       the derivation gives with a 213 ps slice (r41); the release 1.1 top,
-       routed as a trial against an earlier slice, reads 453.7 ps against
-       the 442.2 ps derived from release 1.0's placement (r47)
-   * - G5
-     - Fewer hold and clock buffers take the slice under 53% on its fixed
-       outline. The slice is 54.47% and can lose only about 170 um2 of
-       cells.
-     - medium
-     - The slice keeps its chain order. A trial through routing measures
-       the new cell area first, and a level whose utilization leaves 53 to
-       55% gets its outline derived again at 54%, with its ``die_area_um2``
-       goal pending until the limits follow.
-     - the routed floorplan check of both levels; the slice's trial (r37)
-       routed at 53.3%, its development build at 52.93% after its first
-       ECO round (r42) and at 52.97% after both (r48), under the window, so
-       the slice's outline is derived again at 54% (108.81 um, inside the
-       die-area window, so no goal is pending); the top's stays inside its
-       window (54.22%, r47) and keeps its outline

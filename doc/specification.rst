@@ -864,17 +864,6 @@ Core side (um)                    112.32         108.81               107.46
 Die side (um)                     114.48         110.97               109.62
 ================================  =============  ===================  =======================
 
-Release 1.1 derives the outline again by the same rule. Its trial build on
-the frozen outline, through both ECO rounds, routed 3,308.0 um² of cells
-(2,773.9 um² synthesized, grown by 19%), which filled 52.97% of the core,
-outside the 53 to 55% window (runs r46, r48). From that figure the core
-area at 54% is 11,328 um², the core side 106.65 um and the die side
-108.81 um (11,839.6 um², inside the die-area window of 11,780 to
-12,255 um²). The pin channels are 15.876 um and the middle gap 8.018 um,
-and the SRAM origins are (1.080, 65.610), (33.696, 65.610),
-(58.374, 65.610) and (90.990, 65.610) um. The top keeps its frozen outline
-(Section 10.3).
-
 The four SRAMs stand in a row along the north edge of the core, flush with
 it. From the west they are SRAM 0 to 3 (Section 4.2) in orientations MY, R0,
 MY and R0, so the pin edges of SRAMs 0 and 1 face each other across a pin
@@ -895,9 +884,7 @@ SRAM     Orientation  Origin (um)
 3        R0           (91.800, 66.420)
 =======  ===========  ==================
 
-All 426 signal pins are on the south edge, on M5, at the places frozen on
-release 1.0's outline of 109.62 um, from x = 3.1 to 103.1 um, which the
-108.81 um die still holds. No region is fenced. The
+All 426 signal pins are on the south edge, on M5. No region is fenced. The
 pins on the south edge and the SRAMs on the north edge set the direction of
 the data flow, from the key pipeline near the pins to the scatter and offset
 logic under the SRAMs. Signals route on M2 to M5, and placement aims at a
@@ -929,13 +916,6 @@ Core area at 54%                              119,555 um²           128,289 um�
 Core                                          379.30 by 315.36 um   392.69 by 326.16 um
 Die                                           383.62 by 319.68 um   397.01 by 330.48 um
 ============================================  ====================  ====================
-
-Release 1.1's slices are 108.81 um a side (Section 10.2). The top's routed
-utilization on the frozen outline stays inside the 53 to 55% window (54.22%
-with release 1.0's slices, run r47, and about 53.7% with the new ones), so
-the top keeps the frozen outline, which its script derives from the frozen
-slice side of 109.62 um, and places the smaller slices by the rules of
-Section 10.4.
 
 The frozen die is 397.008 by 330.480 um, and its core runs from
 (2.160, 2.160) to (394.848, 328.320) um. After rounding, the placed area
@@ -1131,15 +1111,23 @@ analysis has read the power of all four slices.
 11.4 Clock structure
 --------------------
 
-``core_clk`` enters at the south edge. The top's tree is built by the flow's
-own scripts (Section 11.8). A trunk on M6 and M7 feeds the four slice clock
-pins and the top's register groups, and each slice pin is clocked ahead of
-the top's registers by the routed slice's own insertion delay, so that the
-registers of the slice and of the top meet in flat timing. This skew matters
-most at the slice connections of Section 9.2, whose budgets count from the
-mean clock arrival at the registers on both sides. The top is built against
-the routed slice's views, because the slice's latency before routing differs
-from the routed one.
+``core_clk`` enters at the south edge, where a buffer beside the pin drives
+the root of the tree. The top's tree drives its own registers and clock
+gates and the SRAM clock pins. Each slice clock pin is held off the tree
+builder and fed from that root by a buffer of its own beside the pin, with
+repeaters on the long wires, so that it arrives ahead of the top's registers
+by about the slice's own insertion delay. The four buffers share one chain of
+repeaters from the root, and a slice that taps it near the root comes early:
+slices 1 and 3 were clocked 80.1 and 101.5 ps ahead of the top's registers
+at SS in run r23. After the tree, each slice pin that arrives more than 5 ps
+before the top's mean register arrival less the slice's mean insertion delay
+(291 ps at SS) is therefore delayed by clock buffers ahead of its own buffer
+until it reaches that time. The registers of the slice and of the top then
+meet in flat timing. This skew matters most at the slice
+connections of Section 9.2, whose budgets count from the mean clock arrival
+at the registers on both sides. The top is built against the routed slice's
+views, because the slice's latency before routing differs from the routed
+one.
 
 The tree builder can also balance the slices itself, from the insertion
 delay in their Liberty views, but it does so with a chain of delay buffers
@@ -1155,13 +1143,11 @@ SRAMs' clock pins are therefore disconnected before the tree is built and
 joined to the register tree afterwards, each through a buffer of its own fed
 from the net that feeds the nearest leaf buffer, so that each SRAM is clocked
 with the registers that feed it and capture its output while its 25 fF clock
-pin stays off the leaf nets. At the top, each SRAM's buffer is made before
-the tree and joins the subtrees like a register (Section 11.8). In release
-1.0's slice, leaf clusters held at most 12 sinks within 20 um, and the trunk
-had a buffer every 30 um, to keep every clock pin under the 60 ps slew limit
-at the typical corner; release 1.1's slice tree is that of Section 11.10. ``fab_clk`` and ``tck`` enter at the south edge and get
-small trees of their own near the register file and the test port. Clock
-wires are estimated on M5. Clock gates are integrated
+pin stays off the leaf nets. Leaf clusters hold at most 12 sinks within
+20 um, and the trunk has a buffer every 30 um, to keep every clock pin under
+the 60 ps slew limit at the typical corner. ``fab_clk`` and ``tck`` enter at
+the south edge and get small trees of their own near the register file and
+the test port. Clock wires are estimated on M5. Clock gates are integrated
 clock gates behind the ``clock_gate`` wrapper, with their test enable on
 ``scan_en``.
 
@@ -1237,12 +1223,7 @@ limit of 58.8 ps leaves 646 - 58.8 = 587.2 ps for ``prim_*`` and
 
 The routed trees' insertion delay and skew at the registers of each level
 are reported by the project's clock report, and the flow reports the hold
-buffers that repair inserts after the tree. The report picks the input port
-registers by the tree stage's own rule, as the registers whose data input
-takes one of the level's lead ports through at most four buffers or
-inverters. It gives their skew and the skew of the other registers apart,
-and counts the chain neighbours over the target separately for pairs that
-such a register launches or captures. The run records keep these
+buffers that repair inserts after the tree. The run records keep these
 figures before and after the trees are built to the targets. Before, in the
 first full pass (run r15), the slice's tree had an insertion delay of
 332.1 ps and 93.8 ps of skew at SS. The top's registers had a mean
@@ -1267,415 +1248,3 @@ The tester holds every reset inactive while it shifts. The shift SDC states
 this for ``tck_rst_n``, which also clears the falling-edge TDO register
 synchronously: with the shift input budget of 3,250 ps that path would need
 to settle in less than half of a 5 ns cycle.
-
-11.7 Clock gates
-----------------
-
-A group of registers that loads under one enable sits behind an integrated
-clock gate (``ICGx1_ASAP7_75t_R`` through the ``clock_gate`` wrapper, test
-enable on ``scan_en``), and the gate is the group's only hold. A gate's
-enable is the condition under which its registers load, from ``cfg_load``
-on, and not the phase in which the unit mostly works. A group gets a gate
-once it holds at least eight registers: the gate's clock pin (2.19 fF) loads
-the tree in every cycle like four or five register clock pins (0.49 fF), and
-its area (0.262 um2) is that of about three hold multiplexers, so eight
-registers repay it once they stand still in about half of the cycles.
-Smaller groups keep their multiplexers.
-
-Input port registers, registers that capture SRAM read data, and the SRAM
-clock pins stay on the ungated clock, because the input-port lead of
-Section 11.5 and the SRAM clock joins of Section 11.4 are built on ungated
-leaves. Each such register keeps its load enable as a hold multiplexer,
-which ``scan_en`` also opens where release 1.0 had the register behind a
-gate, so that its contents after ``scan_en`` in functional mode are those of
-release 1.0.
-
-An enable is forced on while the unit's synchronous reset is asserted where
-the registers behind the gate have a reset value, so that they take it. The
-other gated registers have no reset and load in reset exactly when their
-enable is high.
-
-A gate that ``scan_en`` opens in functional mode loads its registers
-whatever their enable. A register that release 1.0 had behind a gate then
-loads as it did, and the top's status counts rely on it. A register that
-release 1.0 held with a multiplexer must still hold, because the top reads
-the slice's counts and queues after ``scan_en`` has been high. Such a
-register is gated only where its input equals its output by construction
-while its enable is low: a histogram bucket adds its hits
-(``{hit0 & hit1, hit0 ^ hit1}``), an offset bucket adds its selects in the
-same way, and a clear, shift or prefix load is a term of the enable. Where
-the register loads a data value, it keeps its hold multiplexer on the
-ungated clock. In the slice these are the key count, the last record, the
-read pointer and the stall count.
-
-The slice's 145 gates are listed below, with the registers that each drives
-directly. The histogram and offset buckets sit behind a second level of
-gates under the unit's own gate, so that a count clocks only the one or two
-buckets that it hits. Of the slice's 3,075 registers, 2,279 sit behind a
-gate and 796 are on the ungated clock.
-
-====================================================  ==========================================  =========
-Gate                                                  Loads when                                  Registers
-====================================================  ==========================================  =========
-``u_quantizer.u_batch_gate``                          ``cfg_load``                                96
-``u_quantizer.u_stage1_gate``                         a primitive is accepted                     62
-``u_quantizer.u_stage2_gate``                         stage 1 holds a valid entry                 137
-``u_quantizer.u_stage3_gate``                         stage 2 holds a valid entry                 41
-``u_key_walk.g_stage[0..4].u_stage_gate``             the stage's input is valid                  53 each,
-                                                                                                  41 last
-``u_histogram.u_tally_gate``                          clear on ``cfg_load``, shift, or a count    64 gates
-``u_histogram.g_bucket[0..63].u_bucket_gate``         clear, shift, or a count of this bucket     9 each
-``u_prefix.u_window_gate``                            histogram shift                             72
-``u_prefix.u_base_gate``                              prefix start or load                        9
-``u_offset_update.u_offset_gate``                     prefix load, or a pair advancing            64 gates
-``u_offset_update.g_bucket[0..63].u_bucket_gate``     prefix load, or a pair of this bucket       9 each
-``u_offset_update.u_held_gate``                       a pair advancing without a stall            103
-``u_digit_decode.u_decode_gate``                      no stall and a valid queue head             226
-``u_buffers.g_wdata[0..1].u_wdata_gate``              a write to the bank (ingest, scatter or     64 each
-                                                      test port)
-====================================================  ==========================================  =========
-
-The share of register clock cycles that the gates stop on the slice's power
-workload (the bench's random test, 6,273 cycles) is given below per unit,
-weighted by registers, for release 1.0 and for this design. It is measured
-by ``make gate-activity-slice`` on the RTL.
-
-=================  =========  ============  ==============
-Unit               Registers  Release 1.0   Release 1.1
-=================  =========  ============  ==============
-Quantizer          339        87.5%         87.5%
-Key walk           258        82.1%         82.1%
-Histogram          576        41.3%         97.0%
-Prefix             81         98.4%         98.4%
-Offset update      681        57.7%         91.2%
-Read queue         263        83.8%         0.0%
-Digit decode       227        58.9%         58.9%
-Buffers            184        35.5%         35.5%
-Memory access      145        44.1%         0.0%
-Control            71         0.0%          0.0%
-Run output         42         81.7%         0.0%
-Input pins         208        0.0%          0.0%
-Slice              3,075      56.5%         64.0%
-=================  =========  ============  ==============
-
-The read queue, the run output and the memory access capture SRAM read
-data, which release 1.0 gated and this design does not.
-
-The top's 90 gates are listed below. The top's registers that take an SRAM
-output within the cycle are on the ungated clock with hold multiplexers:
-the twelve node-queue slots (12 x 256), since each can take a read that
-lands from the node SRAM, the emitter's input-queue entries from the
-bounds store, the test-port read lane and merged word, and the AHB write
-data and TAP shift bits that take an input port. Register counts come from
-the synthesized netlist.
-
-=====================================================  ==========  ==========================================  =========
-Gate                                                   Clock       Loads when                                  Registers
-=====================================================  ==========  ==========================================  =========
-``u_ingest_deal.u_header_gate``                        core_clk    a header beat is taken                      96
-``u_ingest_deal.u_start_gate``                         core_clk    a header passes its check                   54
-``u_ingest_deal.u_step_gate``                          core_clk    a header passes, or a divider step          101
-``u_ingest_deal.g_stage[0..3].u_gate``                 core_clk    a primitive is dealt to the slice, or the   107 each
-                                                                   deal loads
-``u_ingest_deal.g_count[0..3].u_gate``                 core_clk    a header passes, or the slice's chunk is    10 each
-                                                                   selected
-``u_bounds_store.u_data_gate``                         core_clk    a bounds-store write                        128
-``u_run_merge.g_run[0..3].u_queue.g_entry[0..7]``      core_clk    a push into the entry                       41 each
-``u_run_merge.g_run[0..3].u_queue.u_write_gate``       core_clk    a push, or reset                            8 each
-``u_run_merge.g_run[0..3].u_queue.u_read_gate``        core_clk    a pop, or reset                             8 each
-``u_run_merge.u_record_gate``                          core_clk    the merge is not frozen                     42
-``u_split_level.u_hold_gate``                          core_clk    a merged record arrives, not frozen         42
-``u_emitter.u_current_gate``                           core_clk    the current entry loads or carries          128
-``u_emitter.u_index_gate``                             core_clk    the emitter holds a record, or reset        11
-``u_emitter.u_occupied_gate``                          core_clk    the stack below the top moves, or reset     15
-``u_emitter.u_level_gate``                             core_clk    the stack below the top moves               75
-``u_emitter.g_top[0..2].u_gate``                       core_clk    the top entry loads                         128 each
-``u_emitter.g_deep[0..12].u_gate``                     core_clk    the stack shifts into the entry             128 each
-``u_node_output.u_write_gate``                         core_clk    nodes enter the queue, or reset             12
-``u_node_output.u_read_gate``                          core_clk    the queue pops, or reset                    23
-``u_node_output.u_skid_gate``                          core_clk    the queue pops                              258
-``u_node_output.u_link_gate``                          core_clk    the link register loads                     256
-``u_node_output.u_data_gate``                          core_clk    a node SRAM write, or a test write          256
-``u_memory_access.u_request_gate``                     core_clk    a test request to a slice SRAM              75
-``u_test_access.u_capture_gate``                       core_clk    a test request is accepted, or reset        55
-``u_core_regs.u_batch_gate``                           core_clk    a batch ends, or reset                      128
-``u_core_regs.u_node_gate``                            core_clk    a node leaves, or reset                     32
-``u_core_regs.u_reject_gate``                          core_clk    a header is rejected, or reset              32
-``u_core_regs.u_read_gate``                            core_clk    a register read is served, or reset         33
-``u_ahb_regfile.u_read_gate``                          fab_clk     an AHB read is captured                     33
-``u_tap_controller.u_shift_gate``                      tck         the data register shifts, or reset          31
-``u_tap_controller.u_address_gate``                    tck         Update-DR of the address, or reset          16
-``u_tap_controller.u_request_gate``                    tck         a test request starts, or reset             49
-``u_tap_controller.u_read_gate``                       tck         read data is taken, or reset                32
-=====================================================  ==========  ==========================================  =========
-
-The share of register clock cycles that the top's own gates stop on its
-power workload (the bench's workload test, 6,958 core cycles) is given
-below per unit, measured by ``make gate-activity-top`` on the RTL with
-counting gates. The slices' registers are counted at the slice level.
-
-==================  =========  ===========  ===========
-Unit                Registers  Release 1.0  Release 1.1
-==================  =========  ===========  ===========
-Ingest and deal     1,005      39.4%        68.1%
-Bounds store        169        53.4%        53.4%
-Merge               1,682      77.3%        80.8%
-Split level         43         0.0%         68.9%
-Emitter             2,834      88.7%        74.0%
-Node output         3,922      92.2%        16.4%
-Memory access       147        0.0%         51.0%
-Test access         354        94.9%        15.2%
-TAP                 153        73.7%        82.0%
-Register file       55         63.9%        58.6%
-Core registers      234        90.2%        90.2%
-Batch monitor       33         0.0%         0.0%
-Reset and status    85         0.0%         0.0%
-Top                 10,716     80.3%        50.4%
-==================  =========  ===========  ===========
-
-The node output, the emitter's input queue and the test access fall
-because their registers that take SRAM read data left their gates.
-
-11.8 Top clock tree
--------------------
-
-The top's tree is built by the flow's own scripts before the tree builder
-runs, which is then handed only the trunk's nets of one load each and leaves
-them as they are. A root buffer beside each clock pin drives the trunk.
-Under ``core_clk`` the root drives one branch to each slice clock pin and,
-through one buffer (``clkbuf_top``), one branch to each hub of the top's
-register groups. A branch is a wire that runs north from its start and then
-across to its end, with a repeater every 100 um. A slice branch ends on a
-buffer beside the slice pin. A hub branch ends on a hub buffer, which feeds
-a short branch to each tap of the hub, and a tap buffer stands at the centre
-of its group. Clock nets that drive no register, which are the trunk and the
-subtrees' upper levels, route on M6 and M7. Leaf nets and tap nets, which
-drive clock gates, take the signal layers.
-
-The groups are found from the placed registers and clock gates, each gate
-moved first to the centre of its registers and weighted as 4.5 registers.
-Twenty groups are formed by k-means, and a group is then cut in two across
-its wider side until it holds at most six gates, its gates lie within 40 um
-of each other and of its centre (width plus height), and its members within
-100 um. The SRAM clock buffers form groups of their own by the same cuts.
-Groups whose centres lie within 80 um share a hub. The groups follow the
-units where placement put them: ingest under the middle of the north row,
-the bounds-store capture east of the bounds store, the SRAM clock buffers
-beside the bounds store in the west, the merge south of the north row, the
-emitter south of the keep-out and east of it, the node output in the
-south-east, and the register file and test port in the south.
-
-A tap drives its group's clock gates and, through a free buffer that stands
-in for a gate's delay, the group's ungated registers. The registers of the
-link inputs (``prim_*`` and ``node_ready``) hang on a buffer of their own fed
-from the tap's branch ahead of the tap buffer, which gives them most of the
-lead of Section 11.5. Each SRAM clock pin has a buffer of its own beside it,
-which joins the subtrees like a register, so that the SRAM's 25 fF pin stays
-off the leaf nets. Every net below a tap gets root buffers beside its
-driver, each for at most five leaf buffers within 60 um (width plus height),
-and leaf buffers at the centres of clusters of at most 40 clock pins within
-28 um. Where a driver would need more than three roots, a middle level of
-the same buffers stands at the centres of the leaf groups. ``fab_clk`` and
-``tck`` get one branch, one hub and one tap each.
-
-The buffer sizes follow the loads at TT and the 60 ps slew limit, as listed
-below. The figures are the kit's LVT Liberty at a 40 ps input slew, and the
-wire is taken as M5 (19.3 ohm and 0.172 fF per um), which overstates M6 and
-M7 (11.9 and 12.5 ohm per um).
-
-==============  ========  =======  =========  ===================================================
-Stage           Cell      Input    Load at    Load it drives
-                          (fF)     60 ps TT
-==============  ========  =======  =========  ===================================================
-root            BUFx16f   2.44     94 fF      the branch drivers beside the pin, 0.50 to 2.44 fF
-                                              each, up to about 45 fF
-slice branch    BUFx16f   2.44     94 fF      100 um of wire and the next repeater, 20 fF, at
-                                              the least delay, since the farthest slice pin sets
-                                              the top's insertion delay
-hub branch,     BUFx12f   2.44     78 fF      the same 20 fF, about 14 ps a stage faster at SS
-tap branch                                    than ``BUFx8``, so that the farthest groups set a
-                                              lower arrival for the others to meet
-hub, tap        BUFx12f   2.44     78 fF      up to six gates of 2.19 fF, the free buffers and
-                                              40 um of wire, about 25 fF, or the tap branches
-free, stage     BUFx4f    1.03     30 fF      up to three subtree roots, or one buffer or gate
-                                              input as the last balance stage
-delay stage     HB4xp67,  0.76,    one input  one buffer or gate input, about 70 ps (HB4xp67)
-                HB2xp67   0.50                or 47 ps (HB2xp67) at SS, in place of four or
-                                              three ``BUFx4f`` stages
-subtree root,   BUFx12    1.25     76 fF      up to five leaves of 2.44 fF within 60 um and
-middle                                        their wire; five leaves over 97 um read 72.7 ps;
-                                              its own 1.25 fF keeps a gate's load under the
-                                              6.5 fF at which an ``ICGx1`` reaches the limit
-leaf            BUFx12f   2.44     78 fF      up to 40 clock pins of 0.49 fF and about 10 fF of
-                                              wire, or SRAM clock buffers, about 30 fF; leaf
-                                              nets route on M2 and M3 (36 to 46 ohm per um), and
-                                              43 pins within 22 to 34 um read up to 66 ps at
-                                              global route
-SRAM pin        BUFx12f   2.44     78 fF      one SRAM clock pin of 25 fF
-==============  ========  =======  =========  ===================================================
-
-The tree is balanced after it is built, at SS with placement estimates, in
-five steps. Each stage is the largest delay stage of the table that the
-remaining shortfall holds, so that a hub 180 ps early takes two delay cells
-and two buffers instead of ten buffers.
-
-1. Each hub whose registers' mean arrival lies more than 15 ps before the
-   latest hub's gets stages at the head of its branch, beside the pin, and
-   then each tap likewise against the latest tap, beside its hub. The SRAMs'
-   hubs and taps aim 60 ps ahead of the latest, because every SRAM input
-   asks for 50 ps of hold, which hold repair otherwise meets with delay
-   cells.
-2. Each subtree whose registers lie more than 25 ps before the aim gets
-   stages ahead of its driver, where a stage drives one pin. The aim is the
-   arrival by which 99% of the top's registers are clocked, because a single
-   late subtree (one gate's 128 registers, 17 ps after the rest) had set the
-   aim for a hundred others. The link inputs' subtrees aim 40 ps ahead of
-   it.
-3. A link input's subtree whose earliest register leads the mean by more
-   than 45 ps gets a stage ahead of its driver, which leaves routing 13.8 ps
-   of the port-skew limit.
-4. The top's registers must come no earlier than the latest slice clock pin
-   plus the slice's insertion delay, so stages go ahead of ``clkbuf_top``
-   until they do.
-5. Each slice clock pin that comes more than 5 ps before the top's mean
-   arrival less the slice's insertion delay is delayed to that time.
-
-The slice's insertion delay is the mean of its registers at SS in the
-routed slice's clock report (``make clock-report-slice``), which the tree
-stage reads. It stops when that report or its line is missing.
-
-The chains are then reordered by leaf (Section 11.5). The leaves of the link
-inputs come last in each chain, because the register after a leading
-register on another leaf sees the whole lead as skew on its scan input.
-
-The top's insertion delay is set by the farthest slice clock pin, whose
-branch cannot be made shorter, and by the slice's own insertion delay. The
-derivation is given below.
-
-================================================  ==========  ==========================================
-Item                                              Value       Basis
-================================================  ==========  ==========================================
-Farthest slice clock pin from ``core_clk``        345.6 um    slice 2's (292.2, 218.7) from the pin at
-                                                              (165.4, 0.0), width plus height; slice 0's
-                                                              is 331.2 um
-Its branch from the root buffer                   339.5 um    north 212.5 um, then east 127.0 um
-Its arrival at SS                                 212.2 ps    the tree at global route, before the pin
-                                                              is balanced
-Delay per micron                                  0.614 ps    arrival over distance, per um
-Slice insertion delay                             230 ps      the slice's target (291.3 ps in release
-                                                              1.0)
-Top's mean insertion delay                        442.2 ps    arrival plus slice insertion delay
-================================================  ==========  ==========================================
-
-The top's target is therefore 442.2 ps at SS, under the 560 ps of the plan.
-It follows the slice: with a slice of 213 ps it is 425.2 ps, and with
-release 1.0's slice 503.5 ps. Because the trunk holds
-the top's mean at the latest slice pin plus the slice's insertion, and the
-pins are balanced with placement estimates, the built mean lies up to about
-18 ps above the figure (run r41).
-
-11.9 Clock and register power
------------------------------
-
-Release 1.0's workload power at TT, measured by the sign-off power check
-on its own databases (run r34), is the baseline of release 1.1. The slice
-figures come from its ECO database and the top's from its routed database
-ahead of the ECO rounds, whose hold and port buffers added 0.015 mW. The
-top's macros include the four slices at 20.21 mW each.
-
-==============================  ============  ============
-Group (mW)                      Slice         Top
-==============================  ============  ============
-Total                           20.213        134.712
-SRAMs and slices                15.816        125.668
-Clock network                   1.792         3.559
-Registers                       1.673         2.995
-Combinational logic             0.931         2.490
-Leakage                         0.016         1.210
-Clock network and registers     3.466         6.554
-==============================  ============  ============
-
-The clock networks of release 1.0 are built from LVT buffers, nearly all
-``BUFx12``, as counted below from the clock ports to the registers.
-
-==============================  ==================  =====================
-Clock cells                     Slice               Top
-==============================  ==================  =====================
-Buffers                         443 (1.755 mW)      2,080 (3.495 mW)
-Dummy loads of the tree         134 (0.023 mW)      514 (0.033 mW)
-Clock gates                     22 (0.015 mW)       85 (0.031 mW)
-Registers                       3,083 (1.673 mW)    10,716 (2.995 mW)
-==============================  ==================  =====================
-
-Release 1.1 aims the clock network and registers at 2.6 mW in the slice
-and at 25% under release 1.0 at the top, 4.92 mW. Both goals are part of
-each level's own sign-off configuration.
-
-11.10 Slice clock tree
-----------------------
-
-Release 1.1's slice tree is built by the flow's own scripts, as the top's
-is (Section 11.8). Root buffers beside the south clock pin drive one branch
-to each of six register groups, with a repeater on a wire over 90 um. A
-branch ends in a tap, which drives the clock gates of its group and,
-through a free buffer that stands in for a gate's delay, the group's
-ungated registers, or in a gate of its own where that gate feeds other
-gates (the histogram tally and the offset update). Gates and free buffers
-drive leaves, the tally and offset gates drive gate leaves, and the bucket
-gates drive their nine registers, so that every register sits three stages
-below the end of its branch. A head gate placed beyond its 75 um reach is
-pulled back to it by up to 50 um. The tree is built from the sizes below
-and then balanced at SS with placement estimates in steps of ``BUFx2``
-within a 15 ps window. The input port registers (``cfg_*``, ``in_*``,
-``run_ready``, ``mem_*``) hang on subtrees of their own, aimed 40 ps ahead of
-the others at SS for their hold need (Section 11.5).
-
-==============  ========  ====================================================
-Stage           Cell      Load it drives
-==============  ========  ====================================================
-trunk root      BUFx12    one branch over up to 90 um (15 fF) of wire
-tap             BUFx16f   a group's clock gates and free buffers, up to 40 fF
-free            BUFx12    the leaves of a group's ungated registers
-leaf            BUFx12f   up to 24 fF of clock pins (48 registers) within
-                          30 um, or 12 fF within 24 um in and below the SRAM
-                          gaps
-gate leaf       BUFx12f   up to 24 fF of gate clock pins (11 gates) within
-                          60 um
-subtree root    BUFx12    up to five leaf inputs, where a driver would see
-                          more than eight leaves or 30 fF
-balance         BUFx2     one clock input of 1 to 6 fF
-==============  ========  ====================================================
-
-Leaves, subtree roots, free buffers and trunk roots are then sized to the
-load of their nets: each takes the smallest of ``BUFx4f`` (up to 16 fF),
-``BUFx6f`` (24 fF) and ``BUFx12f`` (42 fF) that holds it, each limit being the
-load at which the size's output reaches 35 ps at TT from a 40 ps input,
-10 ps under the gates' aim, since these nets route on M2 and M3. The clock
-gates take the size that holds their load at about 45 ps at TT, three
-quarters of each size's load at 60 ps: ``ICGx1`` up to 5.0 fF, ``ICGx2``
-9.7, ``ICGx3`` 14.4, ``ICGx4`` 19.1, ``ICGx5`` 23.0, ``ICGx6p67DC`` 32.4 and
-``ICGx8DC`` 38.8, with the head gates from ``ICGx6p67DC``.
-
-The slice's first ECO round mends the routed tree before any signal
-repair. Each buffered clock net whose slowest sink reads over 55 ps at TT
-on the routed base is split in two, the far half of its sinks moving to a
-copy of its buffer, or, where it feeds other clock buffers, takes a driver
-one size larger. A clock skew step then resizes each leaf, gate leaf and
-subtree root whose registers' mean lies more than 12 ps from the mean of
-all registers at SS by one size toward it, where no clock pin of its nets
-passes 60 ps at SS. Both rounds route every signal net again and keep the
-wires of the clock nets that they do not touch. The last stage swaps the
-clock buffer of a port register more than 55.8 ps ahead of the mean at SS
-for its regular-threshold twin (Section 9.3). The trial of this tree on
-release 1.0's outline (runs r46 and r48) read the figures below, with the
-port lead aside; the outline was then derived again (Section 10.2).
-
-==========================================  ==============  ==============
-Figure                                      Release 1.0     Trial (r48)
-==========================================  ==============  ==============
-Mean insertion at SS                        291.3 ps        219.1 ps
-Skew at SS, port lead aside                 56.2 ps (all)   50.1 ps
-Chain pairs over 16.3 ps at FF              -               1 of 2,631
-Clock network and registers at TT           3.466 mW        2.529 mW
-Clock nets over 55 ps at TT                 -               0
-==========================================  ==============  ==============
