@@ -8,93 +8,84 @@ slices (`sort_slice`), merges the four runs and emits a binary tree of
 from a JTAG-style test port. The block is built on ASAP7 without SLVT cells
 at 850 MHz (1.176 ns at SS, 0.63 V, 100 C).
 
-![Routed top](runs/bvh_builder_routed.png)
-
-Release 1.1's top as routed in r59 after its three ECO rounds: the four
-slices (green) along the north and east edges, the SRAMs (blue), the
-keep-out (red), the top's cells (dark blue) and the clock trunk on M6 and
-M7 (magenta) from the south clock pin to the slices' pins and the register
-taps (yellow).
+@@PICTURE@@
 
 ## Releases
 
 | Release | Commit | State |
 |---|---|---|
-| 1.0 | cfb9d95 (tag `release-1.0`) | signed off at both levels (r32) |
-| 1.1 | in progress on `main` | slice signed off (r58); top SIGNOFF OPEN on one goal (r59) |
+| 1.0 | cfb9d95 (tag `release-1.0`) | signed off at both levels (r32); lacks the fabric reset mend |
+| 1.0.1 | this tree | release 1.0 with the fabric reset mend; slice SIGNOFF PASS (r64); top in layout, not signed off |
+| 1.1 | fcff7a6 | clock gates and designed trees; slice SIGNOFF PASS, top SIGNOFF OPEN on its power goal (r59, r62); deferred |
 
-**Release 1.0** is signed off. In a checkout of cfb9d95 whose build folder
+**Release 1.0.1** is release 1.0 with one repair. A fabric reset that came
+within its input budget after a register write's request edge cleared the
+write's address, write flag and data while the core could still take them,
+so the core could write CTRL with 0 and stop every later batch. The fabric
+register file now leaves these fields out of its reset and loads them only
+outside it (specification, Section 8.3; design review, R6). `make
+reset-race` runs a timed bench of the register file and the core registers
+with a fabric reset 400 ps after the request edge at 48 core clock phases:
+it passes on this tree and fails in 6 phases on release 1.0's RTL. It runs
+in CI and in `make signoff`. The slice, the constraints, the flow and the
+sign-off configuration are release 1.0's; the top is laid out again by
+release 1.0's flow.
+
+State of release 1.0.1 (run r64, on this machine from an empty build
+folder): the slice gives SIGNOFF PASS with every recorded figure equal to
+release 1.0's, and its own checks pass. The top is being laid out by `make
+signoff NUM_CORES=8 BVH_BUILDER_THREADS=12`; @@TOPSTATE@@ Its ECO stages,
+its whole run, the top's own checks, the release runs and `make handoff`
+have not run yet, so **release 1.0.1 is not signed off**. The last layout
+signed off at both levels is release 1.0's (cfb9d95), which lacks the
+mend.
+
+**Release 1.0** is signed off: in a checkout of cfb9d95 whose build folder
 started empty, `make signoff NUM_CORES=8 BVH_BUILDER_THREADS=12` gave
 SIGNOFF PASS at both levels with every own check passing, the release runs
-passed, and `make handoff` built every view (r29, r32). It does not carry
-the fabric reset mend below.
+passed, and `make handoff` built every view (r29, r32).
 
-**Release 1.1** lowers clock power and insertion delay with clock gates
-that replace load enables and with designed clock trees (specification,
-Sections 11.7, 11.8 and 11.10), every port cycle for cycle as in release
-1.0. Release 1.1 carries the fabric reset mend: the register file holds a
-register access's fields through a fabric reset, which `make reset-race`
-checks with a timed bench (r52). Its layout is a new run, not an ECO of
-release 1.0's.
-
-- RTL checks: both locked benches, coverage and mutant bars, the lockstep
-  runs against release 1.0 and the reset checks pass (r52, r53, r54).
-- Slice: built from an empty build folder, its whole run gives SIGNOFF
-  PASS (r58, same figures as r50 at 09e9cfa and r54): 2.436 mW of clock
-  network and registers, 208.8 ps mean insertion, 53.41% routed.
-- Top, with the mend (r59, commit 34f695d on r58's build, 53.75% routed):
-  the whole run passes every check, setup +12.0 ps at SS and hold +5.5 ps
-  at FF, but it is SIGNOFF OPEN, so not signed off: its clock network and
-  registers take 12.449 mW at TT against the release's goal of 4.92 mW.
-  Flat timing of both netlists, scan shift, scan paths, cones and the
-  gate-level workload from zero, random and four-state starts pass.
-- Hand-off: `make handoff` writes every view of both levels from r58's
-  slice and r59's top (r61).
-- Closing build: `make signoff NUM_CORES=8 BVH_BUILDER_THREADS=12` in a
-  checkout of f20dfb9 whose build folder started empty rebuilt both levels
-  to the same netlists, ran both whole runs with r58's and r59's
-  verdicts and figures, and passed every own check, in one invocation of
-  5 h 55 min (r62).
+**Release 1.1** (clock gates and designed clock trees) stands at commit
+fcff7a6 and is not in this tree. It carries the same mend. Its slice gives
+SIGNOFF PASS; its top passes every check of its whole run but its goal on
+the clock network and registers (12.449 mW against 4.92 mW at TT), so it
+is SIGNOFF OPEN and not signed off (r59, and again from an empty build
+folder in one invocation of `make signoff`, r62). Its ECO steps that this
+tree no longer builds stay in the tree outside the build and CI and run at
+fcff7a6: `flow/bvh_builder/eco_block_outputs.tcl`,
+`flow/bvh_builder/eco_boundary_hold.sdc`, `flow/common/eco_hold_swap.tcl`
+and `flow/common/eco_clock_skew.tcl`, with the mend as a patch on release
+1.0's RTL in `tests/lockstep/release10_fabric_reset.patch`.
 
 ## Targets
 
-Figures of release 1.0 are from run r32 at cfb9d95 unless a run is named.
-Release 1.1's targets and its best figures so far are in the last rows.
+Release 1.0's figures are from run r32 at cfb9d95. Release 1.0.1's slice
+equals them in every recorded figure (r64); its top has no whole run yet.
 
-| Target | Limit | Release 1.0 |
-|---|---|---|
-| Batch time, 2,048 primitives | 6,200 cycles | 5,617 conflict-free, RTL and gate level |
-| Grouped-key emitter pattern | 6,200 cycles | 6,035 |
-| Coverage, lines and branches | 90% | slice 100%, 100%; top 99.77%, 99.62% |
-| SLVT instances | 0 | 0 of 1,636,722 in 16 netlists |
-| Die area | slice 11,780 to 12,255 um2; top 129,050 to 133,870 um2 | 12,017; 131,203 |
-| Routed utilization | 54% within one point | slice 54.47%; top 54.03% |
-| Setup at SS | no negative slack | slice +4.7 ps; top +30.3 ps; flat +15.0 ps |
-| Hold | no negative slack | slice +13.8 ps FF; top +1.6 ps FF; flat +5.3 ps FF |
-| Clock slew at TT | 60 ps | slice 46.5 ps; top 40.4 ps |
-| Port skew | 58.8 ps | slice 41.9 ps; top 55.7 ps |
-| Static IR drop | slice 1%; top 2% | 0.33%; VDD 1.16%, VSS 1.25% |
-| DRC, LVS, routing | clean | clean at both levels |
-| Mutants, all and control | 85%, 70% | slice 93.3%, 100%; top 100%, 95% |
-Release 1.1 adds the targets below, at SS unless named: the slice's read
-on r58, the top's on r59.
-
-| Target | Limit | Release 1.0 | Release 1.1 |
+| Target | Limit | Release 1.0 (r32) | Release 1.0.1 |
 |---|---|---|---|
-| Mean insertion at the registers | slice 230 ps; top 560 ps or the derived figure | 291.3 ps; 630.6 ps | slice 208.8 ps; top 458.2 ps |
-| Skew at the registers | slice 40 ps; top 100 ps | 56.2 ps; 197.1 ps | slice 47.2 ps, lead aside; top 77.6 ps |
-| Clock network and registers, TT workload | slice 2.6 mW; top 4.92 mW | 3.466 mW; 6.554 mW (r34) | slice 2.436 mW; top 12.449 mW (r59) |
+| Batch time, 2,048 primitives | 6,200 cycles | 5,617 conflict-free, RTL and gate level | 5,617 on the RTL (r65) |
+| Grouped-key emitter pattern | 6,200 cycles | 6,035 | 6,035 on the RTL (r65) |
+| Coverage, lines and branches | 90% | slice 100%, 100%; top 99.77%, 99.62% | slice as 1.0; top 99.76%, 99.62% (r65) |
+| Mutants, all and control | 85%, 70% | slice 93.3%, 100%; top 100%, 95% | the same (r65) |
+| SLVT instances | 0 | 0 of 1,636,722 in 16 netlists | 0 in the netlists built so far |
+| Die area | slice 11,780 to 12,255 um2; top 129,050 to 133,870 um2 | 12,017; 131,203 | slice 12,017; top outline frozen |
+| Routed utilization | 54% within one point | slice 54.47%; top 54.03% | slice 54.47%; top not routed yet |
+| Setup at SS | no negative slack | slice +4.7 ps; top +30.3 ps; flat +15.0 ps | slice +4.7 ps |
+| Hold | no negative slack | slice +13.8 ps FF; top +1.6 ps FF; flat +5.3 ps FF | slice +13.8 ps FF |
+| Clock slew at TT | 60 ps | slice 46.5 ps; top 40.4 ps | slice 46.5 ps |
+| Port skew | 58.8 ps | slice 41.9 ps; top 55.7 ps | slice 41.9 ps |
+| Static IR drop | slice 1%; top 2% | 0.33%; VDD 1.16%, VSS 1.25% | slice 0.33% |
+| DRC, LVS, routing | clean | clean at both levels | slice clean |
 
 ## Open items
 
 Every open item is a row of `signoff/pending`, with its figure and cause.
-For release 1.1 the main ones are the top's clock power (12.449 mW against
-4.92, since registers that take SRAM read data stay on the ungated clock
-as the release requires), the slice's skew (47.2 ps against 40 after four
-attempts), the top's insertion against its derived figure (458.2 ps
-against 442.2). Release 1.0's own rows
-are kept there. `runs/signoff.csv` holds r58's slice figures and r59's
-top figures.
+Release 1.0.1's main one is its top (`top101_layout`): it has no whole
+sign-off run yet. Release 1.0's rows stand for release 1.0.1 too, with the
+mutant survivors of the draw of its sources (r65). Release 1.1's rows say
+where it stands at fcff7a6. `runs/signoff.csv` holds release 1.0's figures
+of r32, which r64's slice run wrote again unchanged.
 
 ## Tools and commands
 
@@ -108,4 +99,5 @@ The test command is `make ci`, which `.ci/run` calls. The closing build is
 targets and what each check covers are in `doc/build.rst`, the design in
 `doc/specification.rst` and `doc/interface.rst`, and the runs in
 `runs/index.rst`.
-A clean-checkout run of `.ci/run` passed in 18.1 minutes (r63, commit c48024a).
+A clean-checkout run of `.ci/run` on the release 1.0.1 sources passed in
+19.6 minutes (r65, commit f52ce8e).
