@@ -31,7 +31,7 @@ Top synthesis and floorplan     18:23
 Top placement                   18:33
 Top clock tree                  18:50
 Top global route                18:56
-Top detailed routing            @@ROUTE@@
+Top detailed routing            21:00    0 violations after 4 iterations
 ==============================  ========  ==========================================
 
 Slice
@@ -74,7 +74,15 @@ after the whole runs.
 Top
 ---
 
-@@TOP@@
+The top's netlist differs from release 1.0's only in the register file's
+request fields and write data, so its layout is a new run of release 1.0's
+flow, not a copy of release 1.0's. Detailed routing on 12 threads took
+1 h 58 min: 21,692 violations after the first pass, 3,339 after the first
+optimization iteration, 114 after the third and 0 after the fourth, with
+719,516 um of wire and 596,586 vias. The picture in ``runs/`` is drawn from
+this routed database (``flow/bvh_builder/picture.py`` on
+``base/6_final.odb``), before the ECO stages. The flow's GDS and the first
+ECO round came next; no timing figure of the routed top is recorded here.
 
 What this run shows and what it does not
 ----------------------------------------

@@ -8,7 +8,12 @@ slices (`sort_slice`), merges the four runs and emits a binary tree of
 from a JTAG-style test port. The block is built on ASAP7 without SLVT cells
 at 850 MHz (1.176 ns at SS, 0.63 V, 100 C).
 
-@@PICTURE@@
+![Routed top](runs/bvh_builder_routed.png)
+
+Release 1.0.1's top after detailed routing, before its ECO stages (r64,
+commit e86735b): the four slices (green) along the north and east edges,
+the SRAMs (blue), the keep-out (red), the top's cells (dark blue) and the
+M9 supply straps (grey).
 
 ## Releases
 
@@ -34,9 +39,10 @@ release 1.0's flow.
 State of release 1.0.1 (run r64, on this machine from an empty build
 folder): the slice gives SIGNOFF PASS with every recorded figure equal to
 release 1.0's, and its own checks pass. The top is being laid out by `make
-signoff NUM_CORES=8 BVH_BUILDER_THREADS=12`; @@TOPSTATE@@ Its ECO stages,
-its whole run, the top's own checks, the release runs and `make handoff`
-have not run yet, so **release 1.0.1 is not signed off**. The last layout
+signoff NUM_CORES=8 BVH_BUILDER_THREADS=12`: its detailed routing ended
+with 0 violations (1 h 58 min on 12 threads, 719,516 um of wire). Its ECO
+stages, its whole run, the top's own checks, the release runs and `make
+handoff` have not finished, so **release 1.0.1 is not signed off**. The last layout
 signed off at both levels is release 1.0's (cfb9d95), which lacks the
 mend.
 
