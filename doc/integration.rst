@@ -612,11 +612,12 @@ after r29 had built the databases in that checkout).
 Release 1.0.1 is release 1.0 with the fabric reset mend of the register
 file (specification, Section 8.3). Its slice is release 1.0's, rebuilt
 from an empty build folder with SIGNOFF PASS and every recorded figure
-equal to release 1.0's (r64). Its top is laid out again by release 1.0's
-flow and has no whole sign-off run yet, so release 1.0.1 is not signed
-off, and the top's figures and views in these notes are release 1.0's
-until it is. Every open item stands with its figure and cause in the
-open-item list of the sign-off configuration (``signoff/pending``).
+equal to release 1.0's (r64, and again with a release run in r66). Its
+top is laid out again by release 1.0's flow and has no whole sign-off run
+yet, so release 1.0.1 is not signed off, and the top's figures and views
+in these notes are release 1.0's until it is. Every open item stands with
+its figure and cause in the open-item list of the sign-off configuration
+(``signoff/pending``).
 
 With the slices flat, the project's flat timing of run r32 meets setup,
 hold and every slew limit at SS and FF in both modes. The slices' inputs

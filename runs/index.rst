@@ -78,13 +78,15 @@ r62  both         f20dfb9     make signoff    +12.0   0         +5.5   -        
 r63  both         c48024a     CI              -       -         -      -         -      -      clean-checkout CI passes in 18.1 minutes
 r64  both         e86735b     slice run, DRT  +4.7    0         +13.8  0         0      3,426  1.0.1 from empty: slice PASS as r32; top routing
 r65  both         f52ce8e     CI              -       -         -      -         -      -      1.0.1 sources: CI with reset-race passes, 19.6 min
+r66  both         24eb21f     slice runs, DRT +4.7    0         +13.8  0         0      3,426  1.0.1 from empty again: slice PASS and release
 ===  ===========  ==========  ==============  ======  ========  =====  ========  =====  =====  ============================================
 
 The top's WNS and hold of r10 are the flow's estimates after the clock tree,
 before routing. The figures of r15 are the slice's; the top's are those of
 r13, on the same layout. ``runs/signoff.csv`` is written by ``signoff run
 --record`` and holds the figures of the last whole run of each level. From
-r64 on it holds release 1.0's figures of r32: r64's slice run wrote them
-again unchanged, and release 1.0.1's top has no whole run yet. Runs r35 to
+r64 on it holds release 1.0's figures of r32: the slice runs of r64 and
+r66 wrote them again unchanged, and release 1.0.1's top has no whole run
+yet. Runs r35 to
 r63 built release 1.1, whose tree is at fcff7a6; r34 rebuilt release 1.0
 as its baseline.

@@ -20,7 +20,7 @@ M9 supply straps (grey).
 | Release | Commit | State |
 |---|---|---|
 | 1.0 | cfb9d95 (tag `release-1.0`) | signed off at both levels (r32); lacks the fabric reset mend |
-| 1.0.1 | this tree | release 1.0 with the fabric reset mend; slice SIGNOFF PASS (r64); top in layout, not signed off |
+| 1.0.1 | this tree | release 1.0 with the fabric reset mend; slice SIGNOFF PASS and release run (r66); top in layout, not signed off |
 | 1.1 | fcff7a6 | clock gates and designed trees; slice SIGNOFF PASS, top SIGNOFF OPEN on its power goal (r59, r62); deferred |
 
 **Release 1.0.1** is release 1.0 with one repair. A fabric reset that came
@@ -36,13 +36,17 @@ in CI and in `make signoff`. The slice, the constraints, the flow and the
 sign-off configuration are release 1.0's; the top is laid out again by
 release 1.0's flow.
 
-State of release 1.0.1 (run r64, on this machine from an empty build
-folder): the slice gives SIGNOFF PASS with every recorded figure equal to
-release 1.0's, and its own checks pass. The top is being laid out by `make
-signoff NUM_CORES=8 BVH_BUILDER_THREADS=12`: its detailed routing ended
-with 0 violations (1 h 58 min on 12 threads, 719,516 um of wire). Its ECO
-stages, its whole run, the top's own checks, the release runs and `make
-handoff` have not finished, so **release 1.0.1 is not signed off**. The last layout
+State of release 1.0.1 (run r66, commit 24eb21f, built from an empty
+build folder): the slice gives SIGNOFF PASS with every recorded figure
+equal to release 1.0's, its release run passes, its own checks pass and
+its hand-off views are built. The top is laid out by release 1.0's flow
+with 14 threads (`make top-eco NUM_CORES=8 BVH_BUILDER_THREADS=14`):
+its detailed routing ended with 0 violations (719,516 um of wire), and
+its first ECO round had begun. Its ECO stages, its whole run, the top's own checks, its release
+run and `make handoff` have not run, so **release 1.0.1 is not signed
+off**. A build of release 1.0.1 from an empty folder takes longer than one
+working session on this kind of machine (r64, r66), so its top can finish
+only where the build folder is kept between sessions. The last layout
 signed off at both levels is release 1.0's (cfb9d95), which lacks the
 mend.
 
@@ -66,7 +70,7 @@ and `flow/common/eco_clock_skew.tcl`, with the mend as a patch on release
 ## Targets
 
 Release 1.0's figures are from run r32 at cfb9d95. Release 1.0.1's slice
-equals them in every recorded figure (r64); its top has no whole run yet.
+equals them in every recorded figure (r64, r66); its top has no whole run yet.
 
 | Target | Limit | Release 1.0 (r32) | Release 1.0.1 |
 |---|---|---|---|
@@ -76,7 +80,7 @@ equals them in every recorded figure (r64); its top has no whole run yet.
 | Mutants, all and control | 85%, 70% | slice 93.3%, 100%; top 100%, 95% | the same (r65) |
 | SLVT instances | 0 | 0 of 1,636,722 in 16 netlists | 0 in the netlists built so far |
 | Die area | slice 11,780 to 12,255 um2; top 129,050 to 133,870 um2 | 12,017; 131,203 | slice 12,017; top outline frozen |
-| Routed utilization | 54% within one point | slice 54.47%; top 54.03% | slice 54.47%; top not routed yet |
+| Routed utilization | 54% within one point | slice 54.47%; top 54.03% | slice 54.47%; top before its ECO stages only |
 | Setup at SS | no negative slack | slice +4.7 ps; top +30.3 ps; flat +15.0 ps | slice +4.7 ps |
 | Hold | no negative slack | slice +13.8 ps FF; top +1.6 ps FF; flat +5.3 ps FF | slice +13.8 ps FF |
 | Clock slew at TT | 60 ps | slice 46.5 ps; top 40.4 ps | slice 46.5 ps |
@@ -91,7 +95,7 @@ Release 1.0.1's main one is its top (`top101_layout`): it has no whole
 sign-off run yet. Release 1.0's rows stand for release 1.0.1 too, with the
 mutant survivors of the draw of its sources (r65). Release 1.1's rows say
 where it stands at fcff7a6. `runs/signoff.csv` holds release 1.0's figures
-of r32, which r64's slice run wrote again unchanged.
+of r32, which the slice runs of r64 and r66 wrote again unchanged.
 
 ## Tools and commands
 
@@ -106,4 +110,5 @@ targets and what each check covers are in `doc/build.rst`, the design in
 `doc/specification.rst` and `doc/interface.rst`, and the runs in
 `runs/index.rst`.
 A clean-checkout run of `.ci/run` on the release 1.0.1 sources passed in
-19.6 minutes (r65, commit f52ce8e).
+19.6 minutes (r65, commit f52ce8e), and on commit 24eb21f in 23.6 minutes
+beside the slice's build (r66).
